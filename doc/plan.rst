@@ -1,0 +1,695 @@
+Lochinver-HJP plan
+==================
+
+Lochinver-HJP is the star-join probe subsystem of the analytics accelerator.
+It takes fact rows from the column-scan unit in beats of four 384-bit rows,
+probes each row against four dimension tables, and hands the surviving rows to
+the aggregation unit with one attribute slot filled per table. The subsystem
+is built in ASAP7 for a core clock of 1.4 GHz.
+
+Four hash-probe partitions (``hjp_partition``, instances ``u_part0`` to
+``u_part3``) do the probing, one dimension each, in a fixed order. The
+partition is hardened once and placed four times. The top (``hjp_top``)
+holds the port registers, the spine stations that carry the row bus between
+the partitions, the table-load distributor, the BIST controller, the register
+file and the APB bridge. The subsystem contains 88 SRAM macros and about
+315,000 cells.
+
+A partition holds a row buffer with credit return, a multiplicative hash of
+the key field that ``KEY_SEL`` selects, a lane-to-bank request crossbar whose
+arbiter replays conflicting lanes, 16 table banks, an append stage that fills
+the row's slot or drops the row, and a compactor that packs the survivors
+into full beats. Each bank is a 256 x 128 SRAM of 256 buckets with two
+entries (32-bit key, 32-bit attribute).
+
+What you see at the ports and registers, with every outcome that
+verification checks, is in the Lochinver-HJP interface. This plan gives the
+structure behind it, the reasons for its rules, and the sizes and margins.
+The RTL is not yet frozen. Figures marked as estimates are replaced by those
+of the first synthesis and placement runs, which are recorded in runs/.
+
+Clocking
+--------
+
+================= ============= ==============================================
+Clock             Period        Use
+================= ============= ==============================================
+``core_clk``      714 ps        Everything but the APB bridge, in ``func``
+                                and ``bist``
+``core_clk``      10 ns         Scan shift
+``apb_pclk``      10 ns         APB bridge, asynchronous to ``core_clk``
+================= ============= ==============================================
+
+====== ==================================================================
+Mode   Conditions
+====== ==================================================================
+func   ``scan_en``, ``test_mode`` and ``bist_en`` at 0
+shift  ``scan_en`` and ``test_mode`` at 1, both clocks at 100 MHz
+bist   ``bist_en`` at 1, March C- at speed on ``core_clk``
+====== ==================================================================
+
+Setup is checked at the SS corner (0.63 V, 100 C) and hold at SS and FF
+(0.77 V, 0 C). The typical corner (0.7 V, 25 C) is used for power and IR
+drop. The clock uncertainty is 21 ps for setup and 8 ps for hold in every
+mode. Cells and nets take 5% OCV derates, early and late. The SRAM views
+exist only at the typical corner, so the macros take a derate of 10% either
+way. All SRAM timing in this plan therefore rests on typical-only views and
+is an estimate.
+
+The core clock enters on the west edge. It has one tree at the top, rooted
+at the middle of the spine, and a tree of its own inside each partition that
+the top balances against the latency in the partition's timing view. Every
+stage of the row data has one clock gate (``hjp_clock_gate``), and
+``test_mode`` opens every gate. Flat timing across both levels, with
+extracted parasitics, is run in addition to the per-level sign-off, because
+a path between a partition register and a spine station crosses both trees.
+
+The only crossings between the clocks are in the APB bridge. The request
+and the acknowledge each pass a two-stage synchronizer (``hjp_sync``).
+Address, data, direction and strobes, and the read data going back, are held
+in registers that do not change while a request or acknowledge is active.
+Their paths into the other domain are bounded by a maximum delay of one core
+period, which is shorter than the two core cycles that the synchronized
+request needs, and their hold checks are cut.
+
+Resets
+------
+
+``core_rst_n`` passes a reset synchronizer at the top (asynchronous assert,
+release after two ``core_clk`` edges, bypassed by ``test_mode``). Its output
+resets a release register, which rises only once the core side sees the APB
+request low. After the release, a reset pipeline of two register stages
+(a trunk register and one leaf register per destination) drives every
+partition, every station, the load distributor, the register file and the
+BIST controller. All of them leave reset in the same cycle. The partitions
+therefore see ``core_rst_n`` as a synchronous reset.
+
+``rout_link_up`` rises a few cycles after the leaves, once every register on
+the rows-out credit path (the ``rout_credit`` port register, the return
+station, and the credit input register and counter in ``u_part3``) is out of
+reset. The aggregation unit starts its credit pulses only after it sees
+``rout_link_up`` high, so no credit is sent into logic that is still in
+reset (R10). Inside the subsystem the same holds by construction. Every
+receiver first clears its tables for 256 cycles before it announces
+credits, and by then every sender on the chain has been out of reset for
+256 cycles.
+
+A core reset can be asserted in the middle of an SRAM access, which may
+disturb the macro's contents. Every table is therefore taken as invalid
+after any core reset. Each partition clears its 16 banks (256 cycles, all
+banks at once) after every reset before it announces its 64 credits, and the
+host reloads the tables (R11). The table-load source resets with
+``core_rst_n`` and starts again with a header, so a data word of an
+interrupted frame is never decoded as a header (R12).
+
+The APB side has its own synchronizer of the core reset, which asserts at
+once and releases on the third ``apb_pclk`` edge after ``core_rst_n`` rises.
+While it is asserted, the bridge completes every access with
+``apb_pslverr`` set and drops any request it had raised. The core ignores a
+request that is already high when its reset ends, so a write raised before
+the reset can never take effect after it (R5). The bridge's holding
+registers have no reset and are loaded only while no request or acknowledge
+is active. An APB reset during a write therefore leaves the core to
+complete it whole or to have no effect, never to take a partly updated
+value (R13).
+
+The minimum length of ``core_rst_n`` is 56 core cycles (40 ns, four
+``apb_pclk`` periods). The bridge drops its request at its first
+``apb_pclk`` edge after the reset asserts, which is at most 14 core cycles
+later, and the core's synchronizer sees the request low within three more
+cycles. The round trip thus takes at most 17 core cycles, and 56 leaves 39
+cycles of margin, so in normal use the request is already low when the
+core's synchronizer releases. The hold on the release register covers a
+reset that ends earlier. ``apb_presetn`` needs two ``apb_pclk`` periods.
+After it, the bridge raises no new request until the acknowledge of an
+interrupted one has fallen, so the four-phase handshake stays in step.
+
+Partition pipeline
+------------------
+
+A beat moves through eleven register stages. Stages P1 to P4 stall
+together only while a beat replays in arbitration, and nothing after P4
+ever stalls.
+
+===== ======================================================================
+Stage Work
+===== ======================================================================
+P0    Port register for ``rin_``
+P1    Issue register, loaded from P0 (bypass) or from the head register of
+      the pool, and selection of the key field for each lane
+P2    Hash, first half (partial products reduced to four rows)
+P3    Hash, second half (last reduction and carry-propagate add), bank and
+      bucket
+P4    Arbitration and request crossbar, whose bank input select drives the
+      SRAM pins
+P5    SRAM read and compare of both entries, bank result register
+P6    Response crossbar by groups of four banks
+P7    Response crossbar by lane
+P8    Append, which fills slot ``SLOT_SEL`` or drops the row
+P9    Compactor
+P10   Port register for ``rout_``
+===== ======================================================================
+
+Eleven stages give 11 cycles without contention, against the limit of 14, so
+three stages remain for the request distribution, the response gather or the
+compactor if placement shows that they need them. The row data (1,536 bits
+and the mask) travels beside the probe from P1 to P8 in flip-flops.
+
+The latency through the top is the sum below.
+
+============================================================= ==========
+Path                                                          Cycles
+============================================================= ==========
+North port register and station to ``u_part0``                2
+Four partitions, 11 each                                      44
+Stations between partitions (one, two and one)                4
+Station and south port register                               2
+Total, against the limit of 70                                52
+============================================================= ==========
+
+The 18 cycles of margin are available for more stations if the top's
+placement needs them.
+
+Arbitration and throughput
+--------------------------
+
+Each lane requests bank ``h[31:28]``. The beat at P4 issues every lane whose
+bank no lower lane wants, and the other lanes replay in the next cycle. A
+beat therefore stays at P4 for as many cycles as its most requested bank has
+requests, and P1 to P4 stall for the extra cycles.
+
+The sustained rate is one beat per E[max bank load] cycles. For four uniform
+keys over 16 banks, the 16\ :sup:`4` = 65,536 assignments divide as follows.
+
+============== ============= ===========
+Largest load   Assignments   Probability
+============== ============= ===========
+1              43,680        0.6665
+2              20,880        0.3186
+3              960           0.0146
+4              16            0.0002
+============== ============= ===========
+
+E[max bank load] = 88,384 / 65,536 = 1.349, so a partition sustains 0.741
+beats per cycle. With four rows per beat and four lanes this is 0.741 rows
+per lane per cycle, 19% above the target of 0.62. A row whose mask bit is 0
+requests no bank. Skewed keys raise the largest bank load and lower the
+rate below this figure.
+
+``LANES`` may be 2 or 4. A beat issues in groups of ``LANES`` rows, and a
+group never spans two beats.
+
+====== ================================ ============ ==================
+LANES  Groups per beat                  Cycles/beat  Rows/lane/cycle
+====== ================================ ============ ==================
+4      one of 4, E[max] = 1.349         1.349        0.741
+3      one of 3 (E[max] = 1.184) and 1  2.184        0.611
+2      two of 2, E[max] = 1.0625        2.125        0.941
+====== ================================ ============ ==================
+
+Three lanes fall below the target, so the RTL rejects ``LANES = 3`` at
+elaboration (R6). The pool's single port and the age rule below take some
+of the margin at four lanes when the sender is always ready, and the
+workload run measures what is left.
+
+Credits and reservations
+------------------------
+
+Every link carries one credit per entry of the receiver's row buffer, 64 on
+each inner link. A beat moves from P1 to P2 only when it takes one credit of
+the next receiver (the next partition, or the aggregation unit after
+``u_part3``). From then on the credit is a reservation, and the compactor
+settles it at P9 by these rules.
+
+- A beat that leaves at P10, full or partial, spends one reservation.
+- While the compactor holds survivors, it keeps exactly one reservation, for
+  the beat that will carry them.
+- Every other reservation returns to the partition's own counter at P9. This
+  covers a beat whose rows all dropped and a beat whose survivors were merged
+  into another.
+
+No credit is lost or created (R1). At most one reservation returns in a
+cycle, so the counter takes at most two increments (a refund and a credit
+pulse) and one decrement per cycle. The protocol model of the links checks
+conservation, the absence of overflow, and freedom from deadlock.
+
+Rows-out credit count
+~~~~~~~~~~~~~~~~~~~~~
+
+The credit of a beat that leaves ``u_part3`` is away for the loop below,
+counted from the cycle in which the beat moves from P1 to P2.
+
+================================================================ ==========
+Segment                                                          Cycles
+================================================================ ==========
+P2 to P10 of ``u_part3``                                         9
+South station and ``rout_`` port register                        2
+Aggregation unit, ``rout_valid`` at its input to its credit      *A*
+``rout_credit`` port register and return station                 2
+Credit input register of ``u_part3``                             1
+Loop                                                             14 + *A*
+================================================================ ==========
+
+The average rate of 0.74 beats per cycle needs 0.74 (14 + *A*) credits in
+flight. A run of conflict-free beats issues one beat a cycle, however, and
+two thirds of all beats are conflict-free. To keep such a run from waiting,
+the count must cover the loop at the full rate, plus the one reservation
+that the compactor holds and a margin of three cycles for a beat that
+replays at P4. The count is thus at least 14 + *A* + 1 + 3 = 18 + *A*. The
+minimum of 32 in the Lochinver-HJP interface covers an aggregation-unit
+turnaround *A* of up to 14 cycles at the full rate, or about 23 cycles at
+the average rate. The maximum of 64 is the range of the partition's
+counter, which is sized for a partition's 64 row-buffer entries (R15).
+
+Row buffer pool
+---------------
+
+A single-port macro can either write or read a beat in a cycle, so a buffer
+that every beat passes through carries at most 0.5 beats per cycle. The row
+buffer is therefore a parking pool beside the issue register. It is built
+from six 64 x 256 macros (1,536 bits, 64 entries), with the lane masks and
+the arrival times of the parked beats in a register array beside them. The
+pool is kept in arrival order.
+
+The rules for P1 and the pool are as follows, in order of priority.
+
+1. Once the oldest parked beat has waited ``AGE_LIMIT`` cycles since its
+   arrival, P1 takes it from the head register ahead of any arriving beat.
+   While such a beat waits, every arriving beat is parked, also in the cycles
+   in which the head register is being refilled.
+2. Otherwise a beat that arrives while P1 can take it bypasses the macros.
+3. P1 takes the head, when it can, in a cycle in which no beat arrives.
+4. A beat that arrives while P1 is stalled or taken is written to the pool.
+
+The oldest parked beat is read ahead into a head register (1,540
+flip-flops), so P1 loads it with no read latency (R3). The refill read goes
+out in the cycle in which P1 takes the head, and the next beat is in the
+head two cycles later. A refill that waited for the head to be empty would
+cost each parked beat a third cycle. A refill is issued only in a cycle
+without a write.
+
+The age of the head must saturate rather than wrap. A beat that waited
+through a long stall of the next receiver must still have priority when the
+stall ends.
+
+Age limit
+~~~~~~~~~
+
+Without the age rule, a pool filled during a clear stays filled under
+conflict-free traffic, because P1 is free in every cycle and every arrival
+bypasses (R4). With it, a parked beat gains priority after ``AGE_LIMIT``
+cycles.
+
+The limit must lie above the time that a full pool takes to drain under
+traffic. Below it, parked beats reach the limit before the head, the head
+takes priority over nearly every arrival, and those arrivals are parked in
+turn. Every beat then passes through the macros, and the throughput falls
+towards 0.5 beats per cycle. In that regime a beat costs the port a write
+and a read, so 64 parked beats need at least 128 cycles to drain. With
+replays and the port conflicts of random arrivals, the drain time of a full
+pool is about 230 cycles (the Lochinver-HJP architecture, section Partition
+pipeline). The reset value of 256 lies above it, and the Lochinver-HJP
+interface states 256 as the lower bound for full throughput.
+
+While the next receiver returns credits at full rate and no load is running,
+a parked beat B waits at most ``AGE_LIMIT`` + 448 cycles. Once B has waited
+``AGE_LIMIT`` cycles, every beat ahead of it has waited longer and has
+priority when it reaches the head. At most 64 beats are ahead of B, and each
+of them needs at most 6 cycles to leave.
+
+- 3 cycles of stall while the beat ahead of it replays at P4 (a beat spends
+  at most 4 cycles there, and the first of them is not a stall).
+- 2 cycles for the refill read and its data.
+- 1 cycle of issue.
+
+In addition, every arriving beat is parked and takes the port for one
+cycle, which can delay a refill. Each arrival needs a credit of the sender.
+The sender holds at most 64 minus the beats in the partition when B becomes
+old, and gets one more for each beat that leaves ahead of B, so fewer than
+64 beats arrive before B leaves. The wait after ``AGE_LIMIT`` is thus at
+most 64 x 6 + 64 = 448 cycles, or 7 cycles for each beat ahead.
+
+Table load
+----------
+
+A load to a partition stops beats from moving from P1 to P2, waits until P2
+to P5 are empty, writes its words, and reopens after its last word. The
+beat held in P1 probes the new table. A beat thus probes the whole table
+from before the load or the whole table after it.
+
+The drain takes at most 13 cycles. When issue closes, P2 to P4 hold at most
+three beats. Each spends at most four cycles at P4, and the last then needs
+one cycle in P5, which gives 3 x 4 + 1 = 13. The drain always ends, because
+nothing after P4 stalls and the beats in P2 to P4 already hold their
+credits. A load therefore never waits for a credit, and a load to all
+partitions completes while the row chain is backed up (R2). The partition
+keeps ``tl_ready`` low during the drain and during a clear.
+
+A write takes one data word a cycle. A clear writes zeros to all 16 banks
+at once in 256 cycles. The top passes a frame only to the partitions that
+its header names, and a frame to all partitions reaches all four in the same
+cycle. The distributor therefore holds each word until every named
+partition is ready.
+
+Compactor
+---------
+
+The compactor packs survivors into the low rows of a beat. It holds at most
+three rows, and an arriving beat adds at most four, so it emits at most one
+beat a cycle. It emits a full beat as soon as it has four survivors.
+
+A partial beat leaves at once when no beat is between P1 and P8. A lone beat
+is thus never held, and the latency without contention stays at 11 cycles
+(R7). Under traffic a partial beat leaves when its oldest survivor has
+waited ``FLUSH_CYCLES`` cycles (reset value 8) without completing a beat.
+
+Memories
+--------
+
+Every macro is instantiated through a wrapper (``hjp_sram_256x128`` around
+``fakeram_256x128``, ``hjp_sram_64x256`` around ``fakeram7_64x256``). The kit
+ships no simulation model for the 64 x 256 macro, so the project writes
+models for both, with plain writes and a fault-injection hook that the
+testbench reaches through a package.
+
+============================ ============== ============== ========
+Macro                        Size (um)      Area (um2)     Count
+============================ ============== ============== ========
+``fakeram_256x128`` (bank)   16.72 x 84.0   1,404.5        16
+``fakeram7_64x256`` (pool)   33.25 x 46.8   1,556.1        6
+Macros of one partition                     31,808         22
+============================ ============== ============== ========
+
+Both macros have every signal pin on one long edge, on M4. On the bank, the
+read data lies along the first 37 um of that edge, the write data along the
+next 37 um, and the address and control pins at the far end. The kit's views
+give a clock-to-output of 218 ps and a setup and hold of 50 ps on every
+input. These views are typical only and serve every corner.
+
+Each bank input has three sources: the probe crossbar (address and enable),
+the load and clear path, and BIST. The load and BIST sources are registered
+next to the bank and merged first by a select on ``bist_en``. The functional
+path from the crossbar to the SRAM pins therefore passes a single two-input
+select.
+
+The short legs from the load and BIST registers miss hold at FF (R8). A scan
+flip-flop's clock-to-output (27 ps) and one AO22 (14 ps) give about 39 ps
+after the early derate, against 50 ps of hold and 8 ps of uncertainty. This
+fails by about 19 ps on the 2,208 bank inputs of each partition (16 banks of
+128 data, 8 address and 2 control pins). The repair goes on those legs ahead
+of the select, where one HB3xp67 (about 25 ps at FF) covers it. It must
+never go on the net between the select and the SRAM pin, because a hold
+buffer there costs the functional path 42 to 51 ps at SS. The 1,584 inputs of
+the pool macros have the same miss on their functional leg from P0, and that
+leg has setup slack to spare, so the repair may go anywhere on it.
+
+Memory BIST
+-----------
+
+Each partition has one March C- engine that tests its 22 macros in parallel.
+March C- makes ten accesses per word (one write, four read and write pairs,
+one read), one access a cycle. The banks take 10 x 256 = 2,560 cycles, and
+the pool macros finish in 640 cycles beside them. A partition raises
+``bist_done`` within 2,600 cycles of its start, which leaves 40 cycles for
+its start-up and the result pipeline.
+
+The top's BIST controller starts the four engines in the same cycle and
+collects their maps. The whole run, against the limit of 3,500 cycles, is
+2,600 cycles plus a few cycles of start and result pipeline at the top,
+which leaves a margin of about 890 cycles (25%). The 88-bit map and the
+lowest failing macro are readable over APB. Each engine compares the 128 or
+256 read bits of each macro in the channel next to its read pins and
+registers one fail bit per macro, so the compare fits in the read cycle at
+1.4 GHz.
+
+Scan
+----
+
+Every flip-flop is on a scan chain of at most 1,600 flip-flops, and a chain
+never mixes clock domains. Scan ports are declared in the RTL of both
+levels. Scan flip-flops are swapped and stitched by location in the flow,
+and no chain ends on the first stage of a synchronizer. ASAP7's scan
+flip-flop (SDFHx1) has only an inverted output, so chains invert, and the
+scan chain map records the parity of each chain. No scan flip-flop has an
+asynchronous reset. The few registers with one (the reset synchronizers)
+therefore take a scan mux ahead of a flip-flop with reset, and ``test_mode``
+bypasses them.
+
+================== ========= ============= ===============
+Level              Chains    Flip-flops    Longest chain
+================== ========= ============= ===============
+``hjp_partition``  14        21,600        1,543
+``hjp_top``, core  9         about 13,850  1,539
+``hjp_top``, APB   1         about 150     about 150
+Subsystem          66
+================== ========= ============= ===============
+
+Fourteen chains per partition hold at most 22,400 flip-flops. The chains of
+the core domain are balanced within each level. The APB domain is too small
+for a chain of full length, so it forms one short chain of its own. At
+100 MHz a full load of 1,600 bits takes 16 us.
+
+Floorplan
+---------
+
+The outline is about 670 um wide and 575 um tall (1.17 times as wide as
+tall). Coordinates below are in um from the south-west corner.
+
+========================== =============== =============== ==================
+Region                     x               y               Contents
+========================== =============== =============== ==================
+``u_part0`` (R0)           0 to 290        325 to 565      Partition 0
+``u_part1`` (MY)           380 to 670      325 to 565      Partition 1
+``u_part2`` (R0)           0 to 290        75 to 315       Partition 2
+``u_part3`` (MY)           380 to 670      75 to 315       Partition 3
+Spine                      290 to 380      75 to 575       Stations, load
+                                                           distributor, north
+                                                           port registers
+South-west strip           0 to 300        0 to 75         APB bridge,
+                                                           register file, BIST
+                                                           controller, reset
+                                                           control
+Keep-out                   300 to 345      0 to 60         Thermal and process
+                                                           monitor
+Corridor                   300 to 345      60 to 75        Wires from the
+                                                           south-west strip
+South-east strip           345 to 670      0 to 75         Output station,
+                                                           ``rout_`` port
+                                                           register
+========================== =============== =============== ==================
+
+The east partitions are mirrored (MY), so every partition's ports sit on its
+spine edge. The plain channels between ``u_part0`` and ``u_part2`` and
+between ``u_part1`` and ``u_part3`` are 10 um (y 315 to 325). The keep-out
+allows no cells and no routing on M1 to M7. It sits on the south edge across
+the end of the spine, with its center 12.5 um west of the spine's center
+line. The corridor above it (15 um) and the 10 um of the spine west of it
+carry the wires from the south-west strip into the spine.
+
+Pins
+~~~~
+
+=================================================== ===========================
+Pins                                                Edge
+=================================================== ===========================
+``rin_``, ``tl_``                                   North, centered on the spine
+``rout_``, ``rout_link_up``                         South, x 350 to 435
+``apb_``, scan, test, BIST, clocks and resets       West, at the south-west
+                                                    corner
+=================================================== ===========================
+
+On the partition's spine edge the ``rin_`` and ``rout_`` bits are
+interleaved in bit order, with the table-load pins at the north end and the
+configuration, status, BIST, scan, clock and reset pins at the south end.
+Because the east partitions are mirrored, bit *i* of ``rout_data`` of
+``u_part0`` faces bit *i* of ``rin_data`` of ``u_part1`` one pin pitch away.
+The hops from ``u_part0`` to ``u_part1`` and from ``u_part2`` to ``u_part3``
+therefore cross the spine straight, and the hop from ``u_part1`` to
+``u_part2`` runs down the spine through two stations.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+The partition is drawn in its own orientation (R0, spine edge on the east).
+From the spine edge inwards, it holds three regions.
+
+=================== ========== ============================================
+Region              Width (um) Contents
+=================== ========== ============================================
+Spine-edge strip    40         Port registers, P1 and the head register, the
+                               row data of P2 to P8, the append stage, the
+                               compactor
+Pool                80         Six 64 x 256 macros in two columns of three,
+                               in MY, pins facing the strip
+Banks               166        16 banks in two rows of eight around a
+                               central band
+Margin              4
+Total               290
+=================== ========== ============================================
+
+In the pool, the column next to the strip is spread with gaps of about
+20 um between its macros. The wires of the outer column run through those
+gaps, because the macros block M1 to M4 and only M6 runs horizontally above
+them. A channel of about 10 um separates the two columns.
+
+The central band (about 64 um tall) holds the hash, the arbiter, the request
+distribution and the response crossbar. Banks are paired with their pin
+edges facing a shared channel of about 6 um, which holds the compare, the
+result register and the load and BIST registers of both banks. The south row
+is placed in R0 and MY, and the north row in MX and R180, so that the
+address and control pins of every bank face the band. The read data pins
+then lie at the outer end of the channel, where the compare reduces 128 read
+bits to a hit and an attribute before the result travels to the band.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared between the levels,
+because their drops add. A partition takes 1% (7 mV at the typical 0.7 V)
+and the top 2% (14 mV). IR drop is analyzed at the typical corner.
+
+============================== ===================================
+Item                           Power
+============================== ===================================
+``fakeram_256x128``            2.0 mW each
+``fakeram7_64x256``            2.5 mW each
+Macros of one partition        16 x 2.0 + 6 x 2.5 = 47 mW
+Macros of the subsystem        188 mW
+Cells                          from the workload run (runs/)
+============================== ===================================
+
+A partition routes on M1 to M6. It has M1 and M2 rails, M5 and M6 straps,
+and its power pins on M6. Over the macros, whose power pins are M4 straps,
+the M5 straps connect by vias. The top routes signals on M1 to M7, has M7
+straps that land on the partitions' M6 pins, and carries a mesh on M8 and
+M9 over the whole outline. Over the keep-out only M8 and M9 are present.
+
+The sign-off's IR run at the top takes each hardened partition's power from
+the partition's own run by default. That power must be the partition's
+full power, its 47 mW of macros plus its cells. The first top IR run must
+confirm that each of the four instances is counted with it (R14).
+
+Sizes and margins
+-----------------
+
+Period budgets
+~~~~~~~~~~~~~~
+
+The budgets below are estimates from the kit's SS Liberty at light load,
+with the derates above, before placement. The measured slack of each path
+comes from the first placement and routing runs, recorded in runs/. The
+period is 714 ps, and 21 ps of uncertainty leave 693 ps for each path. The
+crossbar-to-SRAM and read-to-compare paths must keep 30 ps of setup slack in
+``func`` after insertion. The estimates use LVT cells. SLVT, which may make
+up at most 28% of the cells, is the reserve for paths that miss after
+placement.
+
+================ ========= ========= ========= =========
+Item (ps)        Read and  Crossbar  Hash P2   Hash P3
+                 compare   to SRAM
+================ ========= ========= ========= =========
+Launch           240       70        70        70
+Logic x 1.05     247       229       389       423
+Wire x 1.05      10        79        10        10
+Setup            24        55        24        24
+Clock skew       20        20        20        20
+Total            541       453       513       547
+Slack of 693     152       240       180       146
+================ ========= ========= ========= =========
+
+The launch is the SRAM's clock-to-output of 218 ps with its 10% derate, or a
+scan flip-flop's 67 ps with 5%. The setup is the SRAM's 50 ps with 10%, or a
+flip-flop's 24 ps.
+
+- The compare is an XNOR, a 32-input AND in three levels, and the entry
+  select (buffer and AO22), about 235 ps at SS.
+- The crossbar path is the bank compare against lower lanes (76 ps), the
+  grant (40 ps), the one-hot lane select (64 ps), the test select (38 ps),
+  and up to 150 um of buffered wire across the band.
+- The hash uses radix-4 Booth recoding (17 rows for the low 32 bits of the
+  product). P2 recodes and reduces to four rows with four levels of full
+  adders. P3 does the last two levels and a 32-bit parallel-prefix add. In
+  one stage the hash would need about 940 ps, hence two stages.
+
+The path with the widest fanout is the stall. It runs from the conflict
+detection at P4 to the clock gates of P1 to P4, and through the issue
+decision at P1 to the enable and address pins of the pool macros, about
+150 um away. With its SRAM setup it is estimated at about 520 ps, which
+leaves about 170 ps.
+
+Pins on the spine edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+=================================================== ==========
+Partition pins                                      Count
+=================================================== ==========
+``rin_`` (1,536 data, 4 mask, valid, credit)        1,542
+``rout_`` (1,536 data, 4 mask, valid, credit)       1,542
+``tl_``                                             130
+``cfg_``                                            56
+``sts_``                                            24
+BIST                                                4
+Scan and test                                       30
+Clock and reset                                     2
+Total                                               3,330
+=================================================== ==========
+
+The spine edge is 240 um long and is crossed by the horizontal layers.
+
+====== ========================================== =========== ================
+Layer  Pitch (technology LEF and track grid)      Tracks      Free for pins
+====== ========================================== =========== ================
+M2     no pitch in the LEF (18 nm width and       6,222       5,333 off the
+       spacing), 7 tracks per 270 nm row                      rails
+M4     48 nm                                      5,000       5,000
+M6     64 nm                                      3,750       about 3,080
+                                                              beside the straps
+====== ========================================== =========== ================
+
+The pins go on M4 and M6, and M2 is left to the cells near the edge. The
+3,330 pins take 41% of the 8,080 free tracks on those layers, or 82% at
+every other track. At every other track the pins fill about 200 um of the
+240 um edge.
+
+At the top, the vertical layers M3, M5 and M7 give the spine (90 um) 5,781
+tracks. Between the north and south pairs it carries about
+1,900 wires (the hop from ``u_part1`` to ``u_part2``, the table-load data of
+the south pair, and the control pins of the north pair), which is 33%. The
+south-west strip reaches the spine through about 1,520 tracks (the corridor
+and the 10 um west of the keep-out) with about 470 wires of configuration,
+status, BIST and scan, which is 31%.
+
+Area
+~~~~
+
+Partition utilization is (standard cells + macros) / core area, 62% on the
+routed partition.
+
+========================================= =============== =====================
+Item                                      Estimate        Measured
+========================================= =============== =====================
+Core of a partition                       290 x 240 um,   from the first
+                                          69,600 um2      placement (runs/)
+Cells and macros at 62%                   43,152 um2
+Macros                                    31,808 um2
+Left for standard cells                   11,344 um2      from the first
+                                                          placement (runs/)
+Partition cells                           70,000          from the first
+                                                          synthesis (runs/)
+Partition flip-flops                      21,600          from the first
+                                                          synthesis (runs/)
+Scan flip-flops (SDFHx1, 0.3645 um2)      7,873 um2
+Hold buffers on SRAM inputs (3,792)       about 330 um2
+Top cells                                 35,000          from the first
+                                                          synthesis (runs/)
+========================================= =============== =====================
+
+Scan flip-flops take about 7,900 of the 11,300 um2 for standard cells, so the
+outline is recomputed from the first synthesis before it is frozen. Counting
+every register that this plan names (ten row registers of 1,541 bits, the
+head register, three held rows in the compactor, the bank input registers
+and the probe registers) gives about 24,000 flip-flops, more than the
+estimate of 21,600. If the first synthesis gives more than 22,400, the
+partition needs a fifteenth chain, which changes the scan ports, and the
+core grows to keep 62%. ``LANES`` is set after the first synthesis to the
+value, 2 or 4, that comes nearest these estimates.
