@@ -1,0 +1,94 @@
+# Hash-probe partition layout settings
+
+# floorplan
+set floorplan(utilization) 0.62
+set floorplan(aspect) 1.25
+set floorplan(core_margin) 1.08
+set floorplan(macro_script) partition_macros.tcl
+
+# table banks, two rows of eight
+set floorplan(bank_master) fakeram_256x128
+set floorplan(bank_pattern) {^g_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro$}
+set floorplan(bank_pair_gap) 0.0
+set floorplan(bank_channel) 8.0
+set floorplan(south_banks) {0 1 2 3 4 5 6 7}
+set floorplan(north_banks) {8 9 10 11 12 13 14 15}
+
+# row buffer pool, two columns of three
+set floorplan(pool_master) fakeram7_64x256
+set floorplan(pool_pattern) {^u_pool\.g_macro\[(\d+)\]\.u_sram\.u_macro$}
+set floorplan(pool_west) {1 3 5}
+set floorplan(pool_east) {0 2 4}
+set floorplan(pool_channel) 16.0
+set floorplan(pool_gap) 2.0
+set floorplan(pool_bank_gap) 8.0
+set floorplan(strip_width) 45.0
+set floorplan(strip_share) 0.5
+set floorplan(band_min) 40.0
+
+# row port registers in a strip along the spine edge
+# Only the row ports are held there, beside the row pipeline. Table-load,
+# configuration and status registers stay with the logic that they feed or read,
+# which is spread over the banks, and the budget leaves room for the wire to the edge.
+set floorplan(port_strip) 12.0
+set floorplan(port_strip_fanout) 4
+set floorplan(port_strip_ports) {rin_* rout_*}
+
+# keep-outs, as {x0 y0 x1 y1} in the level's own frame
+set floorplan(keepouts) {}
+set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7}
+
+# pins on the spine edge, listed from the south end
+# Pairs of rin_ and rout_ bits alternate in bit order. Pins take every second track of
+# M4 and M6, and M6 tracks near a power strap are passed over.
+set pins(edges) {east}
+set pins(layers,east) {M4 M6}
+set pins(step) 2
+set pins(strap_clearance) 0.2
+set pins(order,east) {
+    {scan_in scan_out interleave}
+    {scan_en test_mode bist_en bist_start bist_done bist_fail}
+    {sts_idle sts_ready sts_bist_map}
+    {cfg_key_sel cfg_slot_sel cfg_hash_mult cfg_age_limit cfg_flush_cycles}
+    {rin_data rout_data interleave 0 767}
+    {rin_mask rout_mask interleave}
+    {rin_valid rout_valid rin_credit rout_credit core_clk core_rst_n}
+    {rin_data rout_data interleave 768 1535}
+    {tl_valid tl_ready tl_data}
+}
+
+# taps
+set taps(distance) 25
+set taps(macro_halo) 2.0
+
+# power grid
+# Straps are given as layer, width, spacing in the pair, pitch and offset of the first
+# strap's centre from the core edge.
+set grid(rails) {M1 M2}
+set grid(rail_width) 0.018
+set grid(rail_pitch) 0.54
+set grid(straps) {
+    {M5 0.12 0.072 5.4 0.3}
+    {M6 0.288 0.096 5.4 0.513}
+}
+set grid(connects) {{M1 M2} {M2 M5} {M5 M6}}
+set grid(pin_layer) M6
+set grid(macro_connects) {{M4 M5}}
+set grid(macro_halo) 2.0
+
+# routing
+set routing(min_layer) M2
+set routing(max_layer) M6
+set routing(clock_min_layer) M4
+
+# scan
+set scan(chains) 18
+set scan(max_length) 1600
+set scan(lanes) 6
+
+# placement
+set place(density) 0.70
+set place(repair_slew_margin) 10
+set place(repair_cap_margin) 10
+set place(setup_margin) 30
+set place(result_registers) {g_bank*u_bank.result_*}
