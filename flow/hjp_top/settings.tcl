@@ -1,0 +1,140 @@
+# Top layout settings
+
+# partitions
+# Each partition's ports are on its east edge in R0, so the east pair is
+# mirrored to face the spine.
+set floorplan(partition_master) hjp_partition
+set floorplan(partitions) {
+    u_part0 north west R0
+    u_part1 north east MY
+    u_part2 south west R0
+    u_part3 south east MY
+}
+
+# outline, in um
+# Partition origins snap to 0.192 um, the common pitch of the M4 and M6
+# tracks, so that the partitions' pins stay on the top's tracks.
+set floorplan(spine_width) 90.0
+set floorplan(channel_max) 10.0
+set floorplan(strip_height) 70.0
+set floorplan(north_margin) 10.0
+set floorplan(origin_grid) 0.192
+set floorplan(core_margin) 1.08
+
+# keep-out on the south edge across the spine's end
+set floorplan(keepout_width) 45.0
+set floorplan(keepout_height) 60.0
+set floorplan(keepout_west_offset) 10.0
+set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7}
+set floorplan(corridor_min) 15.0
+
+# pins
+# Spans are in um along their edge. The north span is centred on the spine,
+# the south span begins east of the keep-out.
+set pins(hor_layers) {M4 M6}
+set pins(ver_layers) {M5 M7}
+set pins(north_span) 180.0
+set pins(south_gap) 5.0
+set pins(south_span) 85.0
+set pins(west_span) 70.0
+set pins(north) {rin_* tl_*}
+set pins(south) {rout_*}
+set pins(west) {core_clk core_rst_n apb_* scan_* test_mode bist_*}
+
+# placement guides
+# The stations follow the row bus along the spine in three columns: against
+# the west partitions' pins, in the middle and against the east partitions'
+# pins. The gaps between the columns are left to the other logic and to
+# repair, because global placement keeps every other cell out of a guide.
+# The north port register takes the spine's north end.
+set guides(column_width) 14.0
+set guides(rin_port_depth) 25.0
+
+# The output station stands in the south-east strip above the output port
+# register (strip), reaching this far east of the pins, or in the spine's
+# east column beside partition 3's pins (spine). Both met the row bus's
+# timing at placement; the strip is the plan's place.
+set guides(station_out) strip
+set guides(strip_station_reach) 100.0
+
+# The control logic gathers at the east end of the south-west strip, next to
+# the corridor into the spine. Its registers reach the partitions, stations
+# and reset control in one core cycle, while the APB side, at 10 ns, takes
+# the long wires from the west pins.
+set guides(control_width) 160.0
+set guides(patterns) {
+    rin_port    {u_rin_port.*}
+    station_in  {u_station_in.*}
+    station_01  {u_station_01.*}
+    station_12a {u_station_12a.*}
+    station_12b {u_station_12b.*}
+    station_23  {u_station_23.*}
+    station_out {u_station_out.*}
+    rout_port   {u_rout_port.*}
+    control     {u_apb_bridge.* u_regfile.* u_bist_ctrl.*}
+    reset       {u_reset_ctrl.*}
+}
+
+# The register file's two configuration stages run out to the partitions,
+# and the registers that sample the partitions' and stations' status and BIST
+# results sit on the way back, so they stay out of the control guide. The
+# link-up pipeline of the reset control ends at its pin on the south edge.
+set guides(exceptions) {
+    control {u_regfile.*_stage* u_regfile.cfg_* u_regfile.*_q* u_bist_ctrl.done_q* u_bist_ctrl.fail_q*
+             u_bist_ctrl.map_q* u_bist_ctrl.start_issue* u_bist_ctrl.part_*}
+    reset   {u_reset_ctrl.link_pipe* u_reset_ctrl.rout_link_up*}
+}
+
+# taps
+set taps(distance) 25
+set taps(macro_halo) 1.0
+
+# power grid
+# Rails on M1 and M2 reach M5 straps in the spine and strips, the mesh is on
+# M8 and M9, and M7 straps over each partition join its M6 supply pins.
+set grid(rail_width) 0.018
+set grid(m5_width) 0.12
+set grid(m5_spacing) 0.072
+set grid(m5_pitch) 10.8
+set grid(m5_offset) 1.0
+set grid(m7_width) 0.544
+set grid(m7_spacing) 0.256
+set grid(m7_pitch) 10.8
+set grid(m7_offset) 2.0
+set grid(m8_width) 1.6
+set grid(m8_spacing) 1.6
+set grid(m8_pitch) 21.6
+set grid(m8_offset) 4.0
+set grid(m9_width) 1.6
+set grid(m9_spacing) 1.6
+set grid(m9_pitch) 21.6
+set grid(m9_offset) 4.0
+set grid(m6_m7_cut_pitch) 0.078
+set grid(m7_m8_cut_pitch) 0.114
+set grid(m8_m9_cut_pitch) 0.114
+set grid(m5_m8_cut_pitch) 0.114
+
+# M8 and M9 have no resistance in the platform's rules. These are the
+# extraction rules' figures in kohm/um.
+set grid(m8_resistance) 8.4e-3
+set grid(m9_resistance) 8.9e-3
+
+# routing
+set routing(min_layer) M2
+set routing(max_layer) M7
+
+# scan
+# The partitions take ports 0 to 71, 18 chains each, the top's eleven
+# core_clk chains 72 to 82 and its apb_pclk chain the last port.
+set scan(first_port) 72
+set scan(core_chains) 11
+set scan(apb_port) 83
+set scan(max_length) 1600
+set scan(row_height) 20.0
+set scan(mux_cell) AO22x1_ASAP7_75t_R
+set scan(inverter_cell) INVx1_ASAP7_75t_R
+
+# placement
+set place(density) 0.60
+set place(repair_slew_margin) 10
+set place(repair_cap_margin) 10

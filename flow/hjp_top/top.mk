@@ -1,0 +1,115 @@
+# Top-level layout flow targets
+
+ifndef TOOLS_MK_INCLUDED
+include tools/tools.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+TOP_BUILD ?= build/hjp_top
+TOP_THREADS := 4
+TOP_FLOW := flow/hjp_top
+TOP_SDC := constraints/hjp_top.sdc
+TOP_STAGE := flow/stage.sh
+TOP_COMMON := flow/kit.tcl $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) /opt/signoff/sdc.tcl
+
+# Synthesis and layout at the top's own thread count and with its own synthesis script
+TOP_SYNTHESIS = $(subst tools/synth.tcl,tools/synth_top.tcl,$(subst THREADS=$(TOOL_THREADS),THREADS=$(TOP_THREADS),$(SYNTHESIS)))
+TOP_LAYOUT = $(subst -threads $(TOOL_THREADS),-threads $(TOP_THREADS),$(LAYOUT))
+
+# Sources: the package and clock gate from the partition's list, then the top's own list
+TOP_RTL_LIST ?= rtl/hjp_top.f
+TOP_RTL = rtl/common/hjp_pkg.sv rtl/common/hjp_clock_gate.sv \
+    $(shell sed -e 's/\#.*//' -e 's://.*::' -e '/^[[:space:]]*$$/d' $(TOP_RTL_LIST) 2>/dev/null)
+
+# The partition's views, by path
+# They are written from the partition's placed database. Another folder with
+# hjp_partition.lef and hjp_partition_SS.lib, _TT.lib and _FF.lib may be
+# named on the command line instead (TOP_PART_VIEWS=folder).
+TOP_PART_DB ?= build/hjp_partition/place/placed.odb
+TOP_PART_VIEWS ?= $(TOP_BUILD)/partition
+TOP_PART_LEF = $(TOP_PART_VIEWS)/hjp_partition.lef
+TOP_PART_LIB = $(TOP_PART_VIEWS)/hjp_partition_SS.lib
+TOP_PART = $(TOP_PART_LEF) $(TOP_PART_LIB)
+ifeq ($(TOP_PART_VIEWS),$(TOP_BUILD)/partition)
+TOP_VIEWS_TARGET := abstract-hjp_top
+endif
+
+TOP_ENV = env DESIGN=hjp_top FLOW_DIR=flow SDC_FILE=$(TOP_SDC) PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB) \
+    AREAS_FILE=$(TOP_BUILD)/floorplan/areas.txt
+
+.PHONY: abstract-hjp_top synth-hjp_top floorplan-hjp_top swap-hjp_top grid-hjp_top stitch-hjp_top place-hjp_top \
+    check-floorplan-hjp_top check-floorplan-bad-hjp_top
+
+# Write the partition's abstract and one Liberty view a corner, each in its own session
+abstract-hjp_top: place-hjp_partition
+	@for corner in slow typical fast; do \
+	    $(TOP_STAGE) $(TOP_BUILD)/partition/$$corner \
+	        --in $(TOP_PART_DB) $(TOP_FLOW)/abstract.tcl flow/kit.tcl constraints/hjp_partition.sdc /opt/signoff/sdc.tcl \
+	        --out $(TOP_BUILD)/partition/$$corner/done \
+	        -- env FLOW_DIR=flow CORNER=$$corner PART_DB=$(TOP_PART_DB) PART_SDC=constraints/hjp_partition.sdc \
+	           STAGE_DIR=$(TOP_BUILD)/partition/$$corner VIEWS_DIR=$(TOP_BUILD)/partition \
+	           $(TOP_LAYOUT) $(TOP_FLOW)/abstract.tcl || exit 1; \
+	done
+
+synth-hjp_top: $(TOP_VIEWS_TARGET)
+	@mkdir -p $(TOP_BUILD)/synth
+	@$(TOP_STAGE) $(TOP_BUILD)/synth \
+	    --in $(TOP_RTL_LIST) $(TOP_RTL) tools/synth_top.tcl flow/kit.tcl $(TOP_SDC) /opt/signoff/sdc.tcl $(TOP_PART_LIB) \
+	    --out $(TOP_BUILD)/synth/synth.v \
+	    -- env DESIGN=hjp_top FLOW_DIR=flow SDC_FILE=$(TOP_SDC) SYNTH_DIR=$(TOP_BUILD)/synth \
+	       BLOCK_LIBS=$(TOP_PART_LIB) RTL_FILES="$(TOP_RTL)" $(TOP_SYNTHESIS)
+
+floorplan-hjp_top: synth-hjp_top
+	@$(TOP_STAGE) $(TOP_BUILD)/floorplan \
+	    --in $(TOP_BUILD)/synth/synth.v $(TOP_COMMON) $(TOP_PART) $(TOP_FLOW)/floorplan.tcl \
+	    --out $(TOP_BUILD)/floorplan/floorplan.odb $(TOP_BUILD)/floorplan/areas.txt \
+	    -- $(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/floorplan NETLIST=$(TOP_BUILD)/synth/synth.v \
+	       $(TOP_LAYOUT) $(TOP_FLOW)/floorplan.tcl
+
+swap-hjp_top: floorplan-hjp_top
+	@$(TOP_STAGE) $(TOP_BUILD)/swap \
+	    --in $(TOP_BUILD)/floorplan/floorplan.odb $(TOP_COMMON) $(TOP_PART) $(TOP_FLOW)/scan_swap.tcl \
+	    --out $(TOP_BUILD)/swap/swap.odb \
+	    -- $(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/swap INPUT_DB=$(TOP_BUILD)/floorplan/floorplan.odb \
+	       $(TOP_LAYOUT) $(TOP_FLOW)/scan_swap.tcl
+
+grid-hjp_top: swap-hjp_top
+	@$(TOP_STAGE) $(TOP_BUILD)/grid \
+	    --in $(TOP_BUILD)/swap/swap.odb $(TOP_COMMON) $(TOP_PART) $(TOP_FLOW)/grid.tcl \
+	    --out $(TOP_BUILD)/grid/grid.odb \
+	    -- $(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/grid INPUT_DB=$(TOP_BUILD)/swap/swap.odb \
+	       $(TOP_LAYOUT) $(TOP_FLOW)/grid.tcl
+
+stitch-hjp_top: grid-hjp_top
+	@$(TOP_STAGE) $(TOP_BUILD)/stitch \
+	    --in $(TOP_BUILD)/grid/grid.odb $(TOP_COMMON) $(TOP_PART) $(TOP_FLOW)/scan_stitch.tcl \
+	    --out $(TOP_BUILD)/stitch/stitch.odb $(TOP_BUILD)/stitch/chains.tsv \
+	    -- $(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/stitch INPUT_DB=$(TOP_BUILD)/grid/grid.odb \
+	       $(TOP_LAYOUT) $(TOP_FLOW)/scan_stitch.tcl
+
+place-hjp_top: stitch-hjp_top
+	@$(TOP_STAGE) $(TOP_BUILD)/place \
+	    --in $(TOP_BUILD)/stitch/stitch.odb $(TOP_COMMON) $(TOP_PART) $(TOP_FLOW)/place.tcl \
+	    --out $(TOP_BUILD)/place/placed.odb $(TOP_BUILD)/place/placed.def \
+	    -- $(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/place INPUT_DB=$(TOP_BUILD)/stitch/stitch.odb \
+	       $(TOP_LAYOUT) $(TOP_FLOW)/place.tcl
+
+# Hold the placed top to its floorplan and scan targets
+TOP_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_CHECK = python3 scripts/check_floorplan_top.py --settings $(TOP_FLOW)/settings.tcl \
+    $(foreach lef,$(TOP_PART_LEF) $(TOP_CELL_LEFS),--lef $(lef))
+
+check-floorplan-hjp_top: place-hjp_top
+	$(TOP_CHECK) --def $(TOP_BUILD)/place/placed.def
+
+# The check must fail on a copy of the placed top with known faults.
+check-floorplan-bad-hjp_top: place-hjp_top
+	python3 tests/cases/floorplan_top_bad.py $(TOP_BUILD)/place/placed.def $(TOP_BUILD)/place/floorplan_top_bad.def
+	@$(TOP_CHECK) --def $(TOP_BUILD)/place/floorplan_top_bad.def > $(TOP_BUILD)/place/check_floorplan_top_bad.log 2>&1; \
+	    status=$$?; cat $(TOP_BUILD)/place/check_floorplan_top_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "the top floorplan check passed a bad design"; exit 1; fi; \
+	    for item in $$(python3 tests/cases/floorplan_top_bad.py --items); do \
+	        grep -q "^FAIL $$item:" $(TOP_BUILD)/place/check_floorplan_top_bad.log || { echo "the top floorplan check missed $$item"; exit 1; }; \
+	    done; echo "the top floorplan check failed the bad design, as it must"
