@@ -77,7 +77,7 @@ Test pins
 ``scan_en``, ``test_mode`` and ``bist_en`` are static. In functional use all
 three are held at 0. Change ``bist_en`` only while ``core_rst_n`` is low.
 The tester drives ``scan_en`` and ``test_mode`` high for scan shift and the
-66 chains through ``scan_in`` and ``scan_out``. The chains, their lengths and
+84 chains through ``scan_in`` and ``scan_out``. The chains, their lengths and
 their inversion are in the scan chain map of the hand-off.
 
 Port budgets
@@ -152,7 +152,7 @@ GDS of ``hjp_partition``         The hardened partition
 GDS of ``hjp_top``               The subsystem with its four partitions merged
 Flat netlist                     Both levels after scan insertion, one file
 Partition budgets                The partition's port budgets in each mode
-Scan chain map                   Chain order, length and inversion of all 66
+Scan chain map                   Chain order, length and inversion of all 84
                                  chains
 BIST map                         Macro numbers 0 to 87 against their
                                  instances

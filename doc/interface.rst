@@ -122,7 +122,10 @@ and ``rout_credit`` do the same towards the next receiver.
   then returns its full credit count as one pulse a cycle. A partition's
   count, and so that of the top's rows-in link, is 64.
 - A partition returns one credit when a beat leaves its row buffer for the
-  hash stage.
+  hash stage. It keeps a count of the credits it owes (64 when its clear
+  ends, plus one for each beat that leaves) and sends one pulse in every
+  cycle in which that count is not zero, so the first returns can follow the
+  announcement directly.
 - The aggregation unit must grant between 32 and 64 credits on the rows-out
   link and return each credit within 14 cycles of taking its beat. A credit
   is held from the moment a beat enters the hash stage of partition 3 until
@@ -288,7 +291,9 @@ Event                   Effect
                         lost. The tables are taken as invalid. After the reset
                         ends, each partition clears its tables (256 cycles),
                         and only then does the top return 64 credits on
-                        ``rin_credit`` and raise ``tl_ready``. ``rout_link_up``
+                        ``rin_credit`` and raise ``tl_ready``. ``tl_ready`` and
+                        ``rin_credit`` are low from the first ``core_clk``
+                        edge after ``core_rst_n`` falls. ``rout_link_up``
                         rises as the internal reset ends. The host must reload
                         the tables and registers. The APB side stays up, and an
                         access while the core is in reset completes with
@@ -357,9 +362,9 @@ apb_prdata          out   32
 apb_pslverr         out   1
 scan_en             in    1      Scan shift enable, west edge
 test_mode           in    1      Test mode
-scan_in             in    66     Chains 0 to 55 of the partitions (14 each,
-                                 partition *p* at 14p), 56 to 65 of the top
-scan_out            out   66     Chain outputs
+scan_in             in    84     Chains 0 to 71 of the partitions (18 each,
+                                 partition *p* at 18p), 72 to 83 of the top
+scan_out            out   84     Chain outputs
 bist_en             in    1      BIST mode, static
 bist_start          in    1      BIST start pulse
 bist_done           out   1      BIST finished
@@ -403,8 +408,8 @@ bist_done           out   1      High from the end of a run to the next start
 bist_fail           out   1      With ``bist_done``, some macro failed
 scan_en             in    1      Scan shift enable
 test_mode           in    1      Test mode
-scan_in             in    14     Chain inputs
-scan_out            out   14     Chain outputs
+scan_in             in    18     Chain inputs
+scan_out            out   18     Chain outputs
 =================== ===== ====== ============================================
 
 At the partition level the table-load stream carries only frames for that

@@ -438,15 +438,18 @@ bypasses them.
 ================== ========= ============= ===============
 Level              Chains    Flip-flops    Longest chain
 ================== ========= ============= ===============
-``hjp_partition``  14        21,600        1,543
-``hjp_top``, core  9         about 13,850  1,539
+``hjp_partition``  18        26,805        1,490
+``hjp_top``, core  11        about 15,700  about 1,430
 ``hjp_top``, APB   1         about 150     about 150
-Subsystem          66
+Subsystem          84
 ================== ========= ============= ===============
 
-Fourteen chains per partition hold at most 22,400 flip-flops. The chains of
-the core domain are balanced within each level. The APB domain is too small
-for a chain of full length, so it forms one short chain of its own. At
+The first synthesis gave 26,805 flip-flops in a partition, above the 21,600
+of the estimate and the 22,400 that 14 chains can hold, so each partition has
+18 chains, which leave room for the flip-flops that later repair adds. The
+chains of the core domain are balanced within each level. The APB domain is
+too small for a chain of full length, so it forms one short chain of its
+own. At
 100 MHz a full load of 1,600 bits takes 16 us.
 
 Floorplan
