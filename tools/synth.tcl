@@ -31,7 +31,14 @@ foreach line [split [read $list_file] \n] {
     lappend sources $line
 }
 close $list_file
-read_rtl -top $design {*}$sources
+# take parameter overrides for trial counts, such as SYNTH_PARAMETERS="LANES=2"
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top $design {*}$parameters {*}$sources
 
 # keep registers as written
 # Registers that are constant, equal or complementary from reset on stay, so that the
