@@ -96,17 +96,24 @@ survivor has waited ``FLUSH_CYCLES`` cycles in the compactor.
 Latency
 ~~~~~~~
 
-Without contention (the partition idle, credits available, no load) a beat
-takes exactly 11 cycles from ``rin_valid`` at the partition's ports to its
-survivors' ``rout_valid``, and 52 cycles through ``hjp_top``. The limits are
-14 and 70. A beat whose rows all drop produces no output.
+A partition probes ``LANES`` rows at a time. The subsystem is built with
+``LANES`` = 2, so a beat issues as two groups, rows 0 and 1 and then rows 2
+and 3, and each group is arbitrated on its own.
+
+Without contention (the partition idle, credits available, no load, and no
+two live rows of a group on one bank) a beat takes exactly 12 cycles from
+``rin_valid`` at the partition's ports to its survivors' ``rout_valid``, and
+56 cycles through ``hjp_top``. The limits are 14 and 70. A beat whose rows
+all drop produces no output.
 
 Throughput
 ~~~~~~~~~~
 
 With uniform keys, every row matching and the sender always ready, each
-partition sustains at least 0.62 rows per lane per cycle (four lanes). A beat
-spends as many cycles in arbitration as its most requested bank has requests.
+partition sustains at least 0.62 rows per lane per cycle, which at two lanes
+is 1.24 rows or 0.31 beats a cycle. A group spends as many cycles in
+arbitration as its most requested bank has requests, so a group whose two
+live rows share a bank adds one cycle.
 
 Row links
 ---------
@@ -125,7 +132,8 @@ and ``rout_credit`` do the same towards the next receiver.
   hash stage. It keeps a count of the credits it owes (64 when its clear
   ends, plus one for each beat that leaves) and sends one pulse in every
   cycle in which that count is not zero, so the first returns can follow the
-  announcement directly.
+  announcement directly. Into an idle partition that owes no other credit,
+  a beat's credit pulse comes exactly 6 cycles after its ``rin_valid``.
 - The aggregation unit must grant between 32 and 64 credits on the rows-out
   link and return each credit within 14 cycles of taking its beat. A credit
   is held from the moment a beat enters the hash stage of partition 3 until
@@ -140,6 +148,10 @@ and ``rout_credit`` do the same towards the next receiver.
   Pulses on ``rout_credit`` while ``rout_link_up`` is low are ignored.
 - A beat or credit presented while the logic behind the port is in reset is
   ignored.
+- After ``core_rst_n`` rises, with no APB request pending, ``rout_link_up``
+  rises within 16 core cycles and before the first ``rin_credit`` pulse, and
+  the 64 rows-in credits follow on consecutive cycles, the first within 300
+  core cycles.
 
 Table load
 ----------
@@ -192,6 +204,12 @@ runs a clear.
 
 Rows that are parked when a load or clear starts are probed against the new
 table.
+
+At the top, a beat taken at ``rin_`` 300 or more cycles after the last word
+of a frame is taken at ``tl_`` probes the new table in every partition, and a
+beat taken earlier probes, in each partition, either the table from before
+the frame or the table after it. The 300 cycles cover a partition that is
+still running an earlier clear (256 cycles) and its drain.
 
 Registers
 ---------
@@ -291,9 +309,10 @@ Event                   Effect
                         lost. The tables are taken as invalid. After the reset
                         ends, each partition clears its tables (256 cycles),
                         and only then does the top return 64 credits on
-                        ``rin_credit`` and raise ``tl_ready``. ``tl_ready`` and
-                        ``rin_credit`` are low from the first ``core_clk``
-                        edge after ``core_rst_n`` falls. ``rout_link_up``
+                        ``rin_credit`` and raise ``tl_ready``. ``tl_ready``,
+                        ``rin_credit``, ``rout_valid``, ``rout_mask`` and
+                        ``rout_link_up`` are low from the moment
+                        ``core_rst_n`` falls. ``rout_link_up``
                         rises as the internal reset ends. The host must reload
                         the tables and registers. The APB side stays up, and an
                         access while the core is in reset completes with
@@ -318,11 +337,13 @@ seen low, and the core ignores a request that is already high when its reset
 ends. ``apb_presetn`` must stay low for at least two ``apb_pclk`` periods.
 
 The first access may start in the first ``apb_pclk`` cycle after either reset
-ends. The APB side sees the core reset through its own synchronizer, which
-asserts at once and releases on the third ``apb_pclk`` edge after
-``core_rst_n`` rises. An access that starts before that edge completes with
-``apb_pslverr`` set and no effect. Later accesses complete normally, also
-while the partitions run their post-reset clear.
+ends. An access starts in its setup phase, at the first ``apb_pclk`` edge that
+samples ``apb_psel`` high. The APB side sees the core reset through its own
+synchronizer, which asserts at once and releases on the third ``apb_pclk``
+edge after ``core_rst_n`` rises. An access that starts on or before that edge
+completes with ``apb_pslverr`` set and no effect. Accesses that start on the
+fourth edge or later complete normally, also while the partitions run their
+post-reset clear.
 
 The column-scan unit, the aggregation unit and the table-load source must
 reset their link state with ``core_rst_n``. The table-load source abandons a
@@ -374,7 +395,7 @@ bist_fail           out   1      BIST found a fault
 Ports of hjp_partition
 ----------------------
 
-The partition has the parameter ``LANES`` (2 or 4, default 4). The top
+The partition has the parameter ``LANES`` (2 or 4, default 2). The top
 reaches every port through registers, so all of them are synchronous to
 ``core_clk``.
 
