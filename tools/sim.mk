@@ -15,7 +15,7 @@ $(SIM_DIR)/%.f: FORCE
 FORCE:
 
 sim-partition: $(SIM_DIR)/hjp_partition.f
-	$(SIMULATOR) sim -f $< --top hjp_partition_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=$(TEST) +period_ns=0.714
+	$(SIMULATOR) sim -f $< --top hjp_partition_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) --timescale 1ns/1ps +test=$(TEST) +period_ns=0.714 2>&1 | tee $(SIM_DIR)/$@.$(TEST).log; grep -q '^BENCH PASS' $(SIM_DIR)/$@.$(TEST).log
 
 sim-top: $(SIM_DIR)/hjp_top.f
-	$(SIMULATOR) sim -f $< --top hjp_top_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=$(TEST) +period_ns=0.714
+	$(SIMULATOR) sim -f $< --top hjp_top_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) --timescale 1ns/1ps +test=$(TEST) +period_ns=0.714 2>&1 | tee $(SIM_DIR)/$@.$(TEST).log; grep -q '^BENCH PASS' $(SIM_DIR)/$@.$(TEST).log
