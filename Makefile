@@ -47,3 +47,17 @@ early-%: place-%
 
 ci:
 	bash .ci/checks.sh
+
+# Prove the placed netlist of a level equal to its RTL
+equiv-%: place-%
+	bash tools/equiv.sh $* $(BUILD)/$*/place/placed.v $(BUILD)/$*/synth/stages
+
+# Count the partition's cells at both lane counts
+count-lanes:
+	@for lanes in 2 4; do \
+	    mkdir -p $(BUILD)/lanes$$lanes/synth; \
+	    env DESIGN=hjp_partition FLOW_DIR=flow SDC_FILE=constraints/hjp_partition.sdc RTL_LIST=rtl/hjp_partition.f \
+	        SYNTH_DIR=$(BUILD)/lanes$$lanes/synth SYNTH_PARAMETERS=LANES=$$lanes \
+	        $(SYNTHESIS) > $(BUILD)/lanes$$lanes/synth/log 2>&1 || exit 1; \
+	    echo "LANES=$$lanes: $$(grep -E '^(cells|registers|area) ' $(BUILD)/lanes$$lanes/synth/results.rpt | tr '\n' ' ')"; \
+	done

@@ -9,7 +9,7 @@ set floorplan(macro_script) partition_macros.tcl
 # table banks, two rows of eight
 set floorplan(bank_master) fakeram_256x128
 set floorplan(bank_pattern) {^g_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro$}
-set floorplan(bank_pair_gap) 0.0
+set floorplan(bank_pair_gap) 0.2
 set floorplan(bank_channel) 8.0
 set floorplan(south_banks) {0 1 2 3 4 5 6 7}
 set floorplan(north_banks) {8 9 10 11 12 13 14 15}
@@ -92,3 +92,38 @@ set place(repair_slew_margin) 10
 set place(repair_cap_margin) 10
 set place(setup_margin) 30
 set place(result_registers) {g_bank*u_bank.result_*}
+
+# clock tree
+# SLVT buffers keep the tree shallow, which halves the hold padding that the derates on
+# its unshared branches ask for. The tree gets no wider rules, since the port strip has
+# no tracks to spare.
+set cts(max_skew) 25
+set cts(cluster_size) 64
+set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts(ndr) none
+set cts(wire_layer) M5
+set cts(macro_clock_pin) clk
+
+# repair after the tree
+# Hold repair may use the delay cells that placement bars, because one of them stands in
+# for three buffers on each row input. Scan links and row inputs take about a tenth of the
+# cells in hold padding, above the repair's default cap.
+set cts(setup_margin) 10
+set cts(hold_margin) 10
+set cts(hold_buffer_percent) 40
+set cts(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# hold repair stays off the nets from each bank's select to its macro pins
+set cts(select_master) fakeram_256x128
+set cts(select_pins) {^(addr_in\[\d+\]|ce_in|we_in)$}
+
+# routing
+# Detailed routing runs only when the timing on the global routes is within the gates.
+set route(layer_adjustment) 0.25
+set route(setup_margin) 5
+set route(hold_margin) 5
+set route(setup_gate) -15
+set route(hold_gate) -5
+
+# final design
+set final(gds_empty_cells) {fakeram.*}

@@ -34,6 +34,11 @@ SOUTH_PINS = ("rout_",)
 WEST_PINS = ("apb_", "scan_", "bist_", "test_mode", "core_clk", "core_rst_n")
 EPSILON = 0.01
 
+# the table-load distributor's first stages, by instance name
+LOAD_DIST_REGISTERS = re.compile(r"^u_load_dist\.(u_port\.|g_part\\?\[\d\\?\]\.u_near\.|in_frame|words_left|frame_mask)")
+LOAD_DIST_MIN_REGISTERS = 5 * 256
+LOAD_DIST_TOLERANCE = 1.0
+
 results = {"pass": 0, "fail": 0}
 
 
@@ -558,6 +563,34 @@ def ports_reached(net, net_loads, pin_net, net_ports, components, depth=0):
     return found
 
 
+def check_load_dist(design, settings, sizes):
+    """The distributor's port, frame and near-stage registers stay under the table-load pins."""
+    die = design["die"]
+    table_x = [pin[2][0] for name, pin in design["pins"].items() if name.startswith("tl_") and pin[2]]
+    if not table_x:
+        report("load_dist/cluster", False, "no placed tl_ pins")
+        return
+    centre = (min(table_x) + max(table_x)) / 2
+    half_width = float(settings.get("guides(load_dist_width)", 0)) / 2 + LOAD_DIST_TOLERANCE
+    depth = float(settings.get("guides(load_dist_depth)", 0)) + LOAD_DIST_TOLERANCE
+    count = 0
+    outside = []
+    for name, (master, status, location, orientation) in design["components"].items():
+        if not LOAD_DIST_REGISTERS.match(name) or not master.startswith(("SDF", "DFF")) or location is None:
+            continue
+        count += 1
+        width, height = sizes.get(master, (0.0, 0.0))
+        x = location[0] + width / 2
+        y = location[1] + height / 2
+        if abs(x - centre) > half_width or die[3] - y > depth:
+            outside.append((name, x, y))
+    detail = (f"{len(outside)} of {count} port, frame and near-stage registers more than {half_width:.1f} um "
+              f"beside or {depth:.1f} um below the table-load pins at {centre:.3f}")
+    if outside:
+        detail += f", such as {outside[0][0]} at {outside[0][1]:.1f} {outside[0][2]:.1f}"
+    report("load_dist/cluster", count >= LOAD_DIST_MIN_REGISTERS and not outside, detail)
+
+
 def check_settings(settings):
     expected = {
         "floorplan(keepout_width)": KEEPOUT_WIDTH,
@@ -600,6 +633,7 @@ def main():
     check_pins(design, boxes, keepout)
     check_layers(design, settings, boxes)
     check_chains(design)
+    check_load_dist(design, settings, sizes)
     print(f"{results['pass']} passed, {results['fail']} failed")
     return 0 if results["fail"] == 0 else 1
 

@@ -46,6 +46,7 @@ proc save_stage {name} {
     global stage_dir
     write_db $stage_dir/$name.odb
     write_def $stage_dir/$name.def
+    write_verilog $stage_dir/$name.v
     puts "Saved $stage_dir/$name.odb and $stage_dir/$name.def"
 }
 

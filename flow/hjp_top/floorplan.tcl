@@ -53,6 +53,7 @@ set east_x [expr {$die_width - $margin - $part_width}]
 set spine_x0 [expr {$west_x + $part_width}]
 set spine_x1 $east_x
 set spine_width [expr {$spine_x1 - $spine_x0}]
+set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
 puts [format "Floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, spine %.3f um, channels %.3f um, strip %.3f um" \
     $die_width $die_height $part_width $part_height $spine_width $channel $south_y]
 if {$channel <= 0 || $channel > $floorplan(channel_max)} {
@@ -131,8 +132,9 @@ puts [format "Floorplan: keep-out %.3f %.3f %.3f %.3f, corridor %.3f um" {*}$kee
 tapcell -distance $taps(distance) -tapcell_master $kit(tap_cell) -endcap_master $kit(tap_cell) \
     -halo_width_x $taps(macro_halo) -halo_width_y $taps(macro_halo)
 
-# Guide the instances that match the patterns, less the exceptions, into a box.
-proc guide {name box patterns} {
+# Guide the instances that match the patterns, less the exceptions, into
+# one or more boxes.
+proc guide {name boxes patterns} {
     global guides
     set exceptions {}
     if {[dict exists $guides(exceptions) $name]} {
@@ -141,7 +143,9 @@ proc guide {name box patterns} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+    }
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
@@ -164,37 +168,82 @@ proc guide {name box patterns} {
     if {$count == 0} {
         error "floorplan: guide $name holds no instance of $patterns"
     }
-    puts [format "Floorplan: guide %s %.3f %.3f %.3f %.3f holds %d instances" $name {*}$box $count]
+    if {[lsearch -exact $guides(cones) $name] >= 0} {
+        set cone [add_fanin_cones $group]
+        puts "Floorplan: guide $name takes $cone gates that feed only its own cells"
+        incr count $cone
+    }
+    set area 0.0
+    foreach inst [$group getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set room 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    puts [format "Floorplan: guide %s holds %d instances, %.1f um2 in %.1f um2 (%.1f%%)" \
+        $name $count $area $room [expr {100.0 * $area / $room}]]
+    foreach box $boxes {
+        puts [format "Floorplan: guide %s box %.3f %.3f %.3f %.3f" $name {*}$box]
+    }
 }
 
-# guide the stations along the spine
-# In each half the west column faces the west partition's pins and the east
-# column the east partition's; the hops P0 to P1 and P2 to P3 cross in the
-# middle column.
-set column $guides(column_width)
-set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
-set column_x [list $spine_x0 [expr {$spine_centre - $column / 2}] [expr {$spine_x1 - $column}]]
-set rin_port_y0 [expr {$die_height - $guides(rin_port_depth)}]
-set south_top [expr {$south_y + $part_height}]
-set spine_guides [list \
-    station_in  0 $north_y $rin_port_y0 \
-    station_01  1 $north_y $rin_port_y0 \
-    station_12a 2 $north_y $rin_port_y0 \
-    station_12b 0 $south_y $south_top \
-    station_23  1 $south_y $south_top]
-if {$guides(station_out) eq "spine"} {
-    lappend spine_guides station_out 2 $south_y $south_top
-}
-guide rin_port [list $spine_x0 $rin_port_y0 $spine_x1 $die_height] [dict get $guides(patterns) rin_port]
-foreach {name index y0 y1} $spine_guides {
-    set x0 [lindex $column_x $index]
-    guide $name [list $x0 $y0 [expr {$x0 + $column}] $y1] [dict get $guides(patterns) $name]
+# Return 1 if every load of the cell's outputs is an instance in the dict.
+proc feeds_only {inst members} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {![dict exists $members [[$load getInst] getId]]} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
 
-# guide the reset control to the middle of the spine
-# Its synchronized reset reaches every partition and station in the same
-# cycle, so it stands between the partition rows, as near to all as it can.
-guide reset [list $spine_x0 $south_top $spine_x1 $north_y] [dict get $guides(patterns) reset]
+# Add to a group the gates ahead of its cells that feed nothing else.
+# Cells outside a group are kept out of its region, so the logic in front
+# of fenced registers must join them or it would be pushed outside.
+proc add_fanin_cones {group} {
+    set members [dict create]
+    set work {}
+    foreach inst [$group getInsts] {
+        dict set members [$inst getId] 1
+        lappend work $inst
+    }
+    set added 0
+    while {[llength $work]} {
+        set inst [lindex $work end]
+        set work [lrange $work 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach source [$net getITerms] {
+                if {![$source isOutputSignal]} continue
+                set driver [$source getInst]
+                set master [$driver getMaster]
+                if {[dict exists $members [$driver getId]] || [$master isBlock] || [$master isSequential]
+                    || [$driver getGroup] ne "NULL"} continue
+                if {[feeds_only $driver $members]} {
+                    $group addInst $driver
+                    dict set members [$driver getId] 1
+                    lappend work $driver
+                    incr added
+                }
+            }
+        }
+    }
+    return $added
+}
 
 # Return the names of the ports that match any of the patterns.
 proc port_names {patterns} {
@@ -255,6 +304,54 @@ foreach name [port_names $pins(north)] {
 }
 spread_pins $north_order $north_x0 $north_x1 $pins(ver_layers) $die_height
 
+# fence the table-load distributor's first stages at the table-load pins
+# The port stage, the frame logic and the four near stages close one
+# handshake among themselves in every cycle, so they stay together under the
+# pins through placement, while the far stages follow the wires to the
+# partitions.
+set table_x {}
+foreach name [port_names {tl_*}] {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    lappend table_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set table_centre [expr {([tcl::mathfunc::min {*}$table_x] + [tcl::mathfunc::max {*}$table_x]) / 2}]
+set load_x0 [snap_down [expr {$table_centre - $guides(load_dist_width) / 2}] $site_width]
+set load_x1 [snap_up [expr {$table_centre + $guides(load_dist_width) / 2}] $site_width]
+set load_y0 [expr {$die_height - $guides(load_dist_depth)}]
+guide load_dist [list [list $load_x0 $load_y0 $load_x1 $die_height]] [dict get $guides(patterns) load_dist]
+
+# guide the stations along the spine
+# In each half the west column faces the west partition's pins and the east
+# column the east partition's; the hops P0 to P1 and P2 to P3 cross in the
+# middle column. The north port register takes the spine's north end on
+# both sides of the distributor.
+set column $guides(column_width)
+set column_x [list $spine_x0 [expr {$spine_centre - $column / 2}] [expr {$spine_x1 - $column}]]
+set rin_port_y0 [expr {$die_height - $guides(rin_port_depth)}]
+set north_top [expr {min($rin_port_y0, $load_y0)}]
+set south_top [expr {$south_y + $part_height}]
+set spine_guides [list \
+    station_in  0 $north_y $north_top \
+    station_01  1 $north_y $north_top \
+    station_12a 2 $north_y $north_top \
+    station_12b 0 $south_y $south_top \
+    station_23  1 $south_y $south_top]
+if {$guides(station_out) eq "spine"} {
+    lappend spine_guides station_out 2 $south_y $south_top
+}
+guide rin_port [list [list $spine_x0 $rin_port_y0 $load_x0 $die_height] [list $load_x1 $rin_port_y0 $spine_x1 $die_height]] \
+    [dict get $guides(patterns) rin_port]
+foreach {name index y0 y1} $spine_guides {
+    set x0 [lindex $column_x $index]
+    guide $name [list [list $x0 $y0 [expr {$x0 + $column}] $y1]] [dict get $guides(patterns) $name]
+}
+
+# guide the reset control to the middle of the spine
+# Its leaf registers reach every partition, station, the distributor and
+# the control strip in one cycle, so it stands between the partition rows,
+# as near to all as it can.
+guide reset [list [list $spine_x0 $south_top $spine_x1 $north_y]] [dict get $guides(patterns) reset]
+
 # place the row outputs east of the keep-out
 # Partition 3 sends bit 0 from the south end of its edge and bit 1535 from
 # the north end. The highest bits, which come furthest down the spine, take
@@ -280,12 +377,12 @@ set_io_pin_constraint -pin_names [port_names $pins(west)] -region [format "left:
 place_pins -hor_layers $pins(hor_layers) -ver_layers $pins(ver_layers)
 
 # guide the output port register over its pins and the control logic into the strip
-guide rout_port [list $south_x0 0.0 $south_x1 [expr {$south_y / 2}]] [dict get $guides(patterns) rout_port]
+guide rout_port [list [list $south_x0 0.0 $south_x1 [expr {$south_y / 2}]]] [dict get $guides(patterns) rout_port]
 if {$guides(station_out) eq "strip"} {
     set strip_x1 [expr {min($die_width - $margin, $south_x1 + $guides(strip_station_reach))}]
-    guide station_out [list $keepout_x1 [expr {$south_y / 2}] $strip_x1 $south_y] [dict get $guides(patterns) station_out]
+    guide station_out [list [list $keepout_x1 [expr {$south_y / 2}] $strip_x1 $south_y]] [dict get $guides(patterns) station_out]
 }
-guide control [list [expr {max(0.0, $keepout_x0 - $guides(control_width))}] 0.0 $keepout_x0 $south_y] \
+guide control [list [list [expr {max(0.0, $keepout_x0 - $guides(control_width))}] 0.0 $keepout_x0 $south_y]] \
     [dict get $guides(patterns) control]
 
 # record the named areas for the reports and the floorplan check
@@ -293,6 +390,7 @@ set areas [open $stage_dir/areas.txt w]
 puts $areas "die 0 0 $die_width $die_height"
 puts $areas "keepout $keepout"
 puts $areas "corridor $keepout_x0 $keepout_y1 $keepout_x1 $south_y"
+puts $areas "load_dist $load_x0 $load_y0 $load_x1 $die_height"
 puts $areas "channel_west [lindex $channels 0]"
 puts $areas "channel_east [lindex $channels 1]"
 puts $areas "spine_utilization $spine_x0 $south_y $spine_x1 $die_height"

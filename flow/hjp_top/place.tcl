@@ -6,22 +6,80 @@ load_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal $routing(min_layer)-$routing(max_layer)
 
-# release the guides
+# release the guides, but for the fences
 # The guides steered the first placement, which the scan chains follow. The
 # placer and the legalizer keep every cell outside a group out of its
-# region, and the buffers that timing repair adds join no group, so the
-# regions go before the cells are placed for timing.
+# region, so the guides go before the cells are placed for timing and
+# repaired. The fences stay.
 foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
+    if {[$group getName] ni $guides(kept)} {
+        odb::dbGroup_destroy $group
+    }
 }
 foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
+    if {[$region getName] ni $guides(kept)} {
+        odb::dbRegion_destroy $region
+    }
+}
+
+# record the fenced cells
+set fenced {}
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        dict set fenced [$inst getName] 1
+    }
+}
+
+# Return 1 if the centre of the instance lies in one of the boxes.
+proc inside {inst boxes} {
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Fit the fences to the cells that placement and repair add. A new cell
+# whose centre lies in a fence joins its group. The timing-driven placer's
+# buffers can join the group of a fenced cell that they connect to, wherever
+# they stand, and the legalizer would then pull them 100 um and more into
+# the fence, so those outside leave the group.
+proc fit_fences {} {
+    global fenced
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        set group [$block findGroup [$region getName]]
+        set boxes [$region getBoundaries]
+        set joined 0
+        set left 0
+        foreach inst [$group getInsts] {
+            if {![dict exists $fenced [$inst getName]] && ![inside $inst $boxes]} {
+                $group removeInst $inst
+                incr left
+            }
+        }
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$inst getGroup] ne "NULL" || [$master isBlock] || ![$inst isPlaced]
+                || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+            if {[inside $inst $boxes]} {
+                $group addInst $inst
+                incr joined
+            }
+        }
+        puts "Place: fence [$region getName] takes $joined new cells and lets $left go, [llength [$group getInsts]] in all"
+    }
 }
 
 # place for timing
 # Placement goes on from the places that the scan chains were ordered by,
 # so that the chains and the guided cells stay where they were.
 global_placement -timing_driven -incremental -density $place(density)
+fit_fences
 estimate_parasitics -placement
 
 # repair slew, load and fanout
@@ -32,8 +90,14 @@ set test_value [expr {$::env(SIGNOFF_MODE) eq "shift" ? 1 : 0}]
 unset_case_analysis $test_controls
 repair_design -slew_margin $place(repair_slew_margin) -cap_margin $place(repair_cap_margin)
 set_case_analysis $test_value $test_controls
+fit_fences
+
+# repair setup
+# The margin is kept for the clock tree and the routed wires.
+repair_timing -setup -setup_margin $place(setup_margin)
 
 # legalize
+fit_fences
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

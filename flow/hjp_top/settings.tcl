@@ -46,9 +46,19 @@ set pins(west) {core_clk core_rst_n apb_* scan_* test_mode bist_*}
 # the west partitions' pins, in the middle and against the east partitions'
 # pins. The gaps between the columns are left to the other logic and to
 # repair, because global placement keeps every other cell out of a guide.
-# The north port register takes the spine's north end.
+# The north port register takes the spine's north end on both sides of the
+# distributor's fence.
 set guides(column_width) 14.0
-set guides(rin_port_depth) 25.0
+set guides(rin_port_depth) 30.0
+
+# The table-load distributor's port stage, frame logic and near stages are
+# fenced under the table-load pins, with the gates that feed only them, and
+# keep their fence through placement. About 1,300 flip-flops with their
+# input multiplexers take some 750 um2, half of the fence.
+set guides(load_dist_width) 44.0
+set guides(load_dist_depth) 34.0
+set guides(cones) {load_dist}
+set guides(kept) {load_dist}
 
 # The output station stands in the south-east strip above the output port
 # register (strip), reaching this far east of the pins, or in the spine's
@@ -64,6 +74,8 @@ set guides(strip_station_reach) 100.0
 set guides(control_width) 160.0
 set guides(patterns) {
     rin_port    {u_rin_port.*}
+    load_dist   {u_load_dist.u_port.* u_load_dist.g_part*.u_near.* u_load_dist.in_frame*
+                 u_load_dist.words_left* u_load_dist.frame_mask*}
     station_in  {u_station_in.*}
     station_01  {u_station_01.*}
     station_12a {u_station_12a.*}
@@ -138,3 +150,4 @@ set scan(inverter_cell) INVx1_ASAP7_75t_R
 set place(density) 0.60
 set place(repair_slew_margin) 10
 set place(repair_cap_margin) 10
+set place(setup_margin) 20

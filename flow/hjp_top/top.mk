@@ -8,15 +8,10 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 TOP_BUILD ?= build/hjp_top
-TOP_THREADS := 4
 TOP_FLOW := flow/hjp_top
 TOP_SDC := constraints/hjp_top.sdc
 TOP_STAGE := flow/stage.sh
 TOP_COMMON := flow/kit.tcl $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) /opt/signoff/sdc.tcl
-
-# Synthesis and layout at the top's own thread count and with its own synthesis script
-TOP_SYNTHESIS = $(subst tools/synth.tcl,tools/synth_top.tcl,$(subst THREADS=$(TOOL_THREADS),THREADS=$(TOP_THREADS),$(SYNTHESIS)))
-TOP_LAYOUT = $(subst -threads $(TOOL_THREADS),-threads $(TOP_THREADS),$(LAYOUT))
 
 # Sources: the package and clock gate from the partition's list, then the top's own list
 TOP_RTL_LIST ?= rtl/hjp_top.f
@@ -56,7 +51,7 @@ abstract-hjp_top: place-hjp_partition
 synth-hjp_top: $(TOP_VIEWS_TARGET)
 	@mkdir -p $(TOP_BUILD)/synth
 	@$(TOP_STAGE) $(TOP_BUILD)/synth \
-	    --in $(TOP_RTL_LIST) $(TOP_RTL) tools/synth_top.tcl flow/kit.tcl $(TOP_SDC) /opt/signoff/sdc.tcl $(TOP_PART_LIB) \
+	    --in $(TOP_RTL_LIST) $(TOP_RTL) $(TOP_SYNTH_SCRIPT) flow/kit.tcl $(TOP_SDC) /opt/signoff/sdc.tcl $(TOP_PART_LIB) \
 	    --out $(TOP_BUILD)/synth/synth.v \
 	    -- env DESIGN=hjp_top FLOW_DIR=flow SDC_FILE=$(TOP_SDC) SYNTH_DIR=$(TOP_BUILD)/synth \
 	       BLOCK_LIBS=$(TOP_PART_LIB) RTL_FILES="$(TOP_RTL)" $(TOP_SYNTHESIS)

@@ -12,6 +12,7 @@ FAULTS = [
     ("an M5 strap drawn across the keep-out", "keepout/routing"),
     ("rout_data[0] moved to the west edge", "pins/edge"),
     ("the scan input of one chain flip-flop cut", "chains/top"),
+    ("a near-stage register of the table-load distributor moved to the middle of the spine", "load_dist/cluster"),
 ]
 
 
@@ -69,6 +70,13 @@ def main():
     cut = re.sub(r" \( \S+ SI \)", "", nets, count=1)
     assert cut != nets, "no scan input in the nets"
     text = text[:begin] + cut + text[end:]
+
+    # move a near-stage register of the distributor away from the table-load pins
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    middle = f"{int(die.group(3)) // 2} {int(die.group(4)) // 2}"
+    text, count = re.subn(r"(- u_load_dist\.g_part\\\[2\\\]\.u_near\.down_data\S* \S+ \+ PLACED \( )-?\d+ -?\d+( \) )",
+                          rf"\g<1>{middle}\2", text, count=1)
+    assert count == 1, "no near-stage register of the distributor"
 
     with open(bad, "w") as out:
         out.write(text)

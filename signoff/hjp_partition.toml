@@ -1,0 +1,48 @@
+# Lochinver-HJP hash-probe partition
+include = "signoff/hjp_partition.limits.toml"
+design = "designs/hjp_partition.json"
+
+[files]
+synth = "build/hjp_partition/synth/synth.v"
+def = "build/hjp_partition/final/final.def"
+gds = "build/hjp_partition/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hjp_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hjp_partition.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/hjp_partition.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/hjp_sram_fault_pkg.sv", "macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/hjp_sram_fault_pkg.sv", "macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets, derived for both orientations in the plan, section Port budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
