@@ -1,0 +1,76 @@
+#!/bin/bash
+# Landing checks, each a make target, with a closing count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+# Run one step and count it
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    echo "ci: $name started"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 30 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Run a step in the background, to be awaited by name
+background() {
+    local name="$1"
+    shift
+    ( step "$name" "$@" > "build/ci/$name.step" 2>&1; ) &
+    eval "pid_$name=$!"
+}
+
+await() {
+    local name="$1"
+    local pid_var="pid_$name"
+    wait "${!pid_var}"
+    cat "build/ci/$name.step"
+    if grep -q "^ci: $name passed" "build/ci/$name.step"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+}
+
+step lock make lock
+
+# Benches of both levels beside the layout flow
+background bench_partition make bench-hjp_partition
+background bench_top make bench-hjp_top
+
+# Partition through placement, then its checks
+step place_partition make place-hjp_partition
+background early_partition make early-hjp_partition
+step floorplan_partition make check-floorplan-hjp_partition
+step floorplan_bad_partition make check-floorplan-bad-hjp_partition
+step equiv_partition make equiv-hjp_partition
+
+# Top through placement on the partition's views, then its checks
+step place_top make place-hjp_top
+background early_top make early-hjp_top
+step floorplan_top make check-floorplan-hjp_top
+step floorplan_bad_top make check-floorplan-bad-hjp_top
+
+await early_partition
+await early_top
+await bench_partition
+await bench_top
+
+echo "ci: failed steps:${failures:- none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
