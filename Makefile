@@ -61,3 +61,10 @@ count-lanes:
 	        $(SYNTHESIS) > $(BUILD)/lanes$$lanes/synth/log 2>&1 || exit 1; \
 	    echo "LANES=$$lanes: $$(grep -E '^(cells|registers|area) ' $(BUILD)/lanes$$lanes/synth/results.rpt | tr '\n' ' ')"; \
 	done
+
+# Draw the placed top for the README
+picture: place-hjp_top
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(BUILD)/hjp_top/place/placed.def \
+	    PART_LEF=$(BUILD)/hjp_top/partition/hjp_partition.lef IMAGE=doc/images/hjp_top_placed.png \
+	    openroad -exit scripts/layout_picture.tcl
