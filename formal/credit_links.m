@@ -71,7 +71,7 @@ var
   received : Survivors;
 
 
--- Slot helpers
+-- Slot functions
 
 procedure ClearSlot(var s : Slot);
 begin

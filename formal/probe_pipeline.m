@@ -77,7 +77,7 @@ var
   drainCycles : 0..DRAIN_BOUND;
 
 
--- Register helpers
+-- Register functions
 
 procedure ClearBeat(var b : Beat);
 begin

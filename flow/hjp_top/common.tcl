@@ -1,4 +1,4 @@
-# Top layout stage helpers
+# Top layout stage procedures
 
 set level hjp_top
 set stage_dir $::env(STAGE_DIR)

@@ -198,7 +198,7 @@ module hjp_top_tb;
   endfunction
 
   // Stimulus and expectations. Kept in a class so that the simulator
-  // builds each helper once instead of copying it into every caller.
+  // builds each function once instead of copying it into every caller.
   class top_stimulus;
 
     hjp_scoreboard scoreboard;
@@ -979,7 +979,7 @@ module hjp_top_tb;
       apb_penable = 1'b0;
       apb_started = 1'b0;
 
-      // judge the outcome for the register helpers
+      // judge the outcome for the register functions
       if (apb_judge && apb_completed) begin
         if (apb_slverr !== apb_want_error)
           error($sformatf("%s %03h: pslverr %b, expected %b", apb_write ? "write" : "read", apb_addr, apb_slverr, apb_want_error));
