@@ -88,3 +88,62 @@ check-floorplan-bad-$(1): place-$(1)
 endef
 
 $(eval $(call FLOW_LEVEL,hjp_partition))
+
+# One level's stages after placement: clock tree, routing, the final design, its GDS and
+# its timing views at each corner.
+FLOW_KLAYOUT ?= klayout
+FLOW_CLOSING_SHARED := flow/closing.tcl scripts/clock_report.tcl
+
+define FLOW_CLOSING_LEVEL
+FLOW_CLOSING_ENV_$(1) = $$(FLOW_ENV_$(1)) CLOCK_REPORT=scripts/clock_report.tcl
+
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) layout-$(1)
+
+cts-$(1): place-$(1)
+	@$$(FLOW_STAGE) $$(BUILD_$(1))/cts \
+	    --in $$(BUILD_$(1))/place/placed.odb $$(FLOW_INPUTS_$(1)) $$(FLOW_CLOSING_SHARED) flow/cts.tcl \
+	    --out $$(BUILD_$(1))/cts/cts.odb \
+	    -- $$(FLOW_CLOSING_ENV_$(1)) STAGE_DIR=$$(BUILD_$(1))/cts INPUT_DB=$$(BUILD_$(1))/place/placed.odb \
+	       $$(LAYOUT) flow/cts.tcl
+
+route-$(1): cts-$(1)
+	@$$(FLOW_STAGE) $$(BUILD_$(1))/route \
+	    --in $$(BUILD_$(1))/cts/cts.odb $$(FLOW_INPUTS_$(1)) $$(FLOW_CLOSING_SHARED) flow/route.tcl \
+	    --out $$(BUILD_$(1))/route/routed.odb $$(BUILD_$(1))/route/routed.def \
+	    -- $$(FLOW_CLOSING_ENV_$(1)) STAGE_DIR=$$(BUILD_$(1))/route INPUT_DB=$$(BUILD_$(1))/cts/cts.odb \
+	       $$(LAYOUT) flow/route.tcl
+
+final-$(1): route-$(1)
+	@$$(FLOW_STAGE) $$(BUILD_$(1))/final \
+	    --in $$(BUILD_$(1))/route/routed.odb $$(FLOW_INPUTS_$(1)) $$(FLOW_CLOSING_SHARED) flow/final.tcl \
+	    --out $$(BUILD_$(1))/final/final.odb $$(BUILD_$(1))/final/final.def $$(BUILD_$(1))/final/final.v \
+	          $$(BUILD_$(1))/final/$(1).lef $$(BUILD_$(1))/final/gds_inputs.txt \
+	          $$(foreach corner,slow typical fast,$$(BUILD_$(1))/final/$$(corner).spef) \
+	    -- $$(FLOW_CLOSING_ENV_$(1)) STAGE_DIR=$$(BUILD_$(1))/final INPUT_DB=$$(BUILD_$(1))/route/routed.odb \
+	       $$(LAYOUT) flow/final.tcl
+
+gds-$(1): final-$(1)
+	@$$(FLOW_STAGE) $$(BUILD_$(1))/gds \
+	    --in $$(BUILD_$(1))/final/final.def $$(BUILD_$(1))/final/gds_inputs.txt flow/gds.py \
+	    --out $$(BUILD_$(1))/final/final.gds \
+	    -- $$(FLOW_KLAYOUT) -zz -r flow/gds.py -rd top=$(1) -rd def=$$(BUILD_$(1))/final/final.def \
+	       -rd inputs=$$(BUILD_$(1))/final/gds_inputs.txt -rd out=$$(BUILD_$(1))/final/final.gds
+
+# Each corner's view is written in a session of its own.
+views-$(1): final-$(1)
+	@$$(foreach corner,slow typical fast,$$(FLOW_STAGE) $$(BUILD_$(1))/views_$$(corner) \
+	    --in $$(BUILD_$(1))/final/final.odb $$(BUILD_$(1))/final/$$(corner).spef $$(FLOW_INPUTS_$(1)) \
+	         $$(FLOW_CLOSING_SHARED) flow/views.tcl \
+	    --out $$(BUILD_$(1))/views/$(1)_$$(FLOW_CORNER_TAG_$$(corner)).lib \
+	    -- $$(FLOW_CLOSING_ENV_$(1)) STAGE_DIR=$$(BUILD_$(1))/views_$$(corner) VIEW_CORNER=$$(corner) \
+	       INPUT_DB=$$(BUILD_$(1))/final/final.odb SPEF=$$(BUILD_$(1))/final/$$(corner).spef \
+	       VIEW_DIR=$$(BUILD_$(1))/views $$(LAYOUT) flow/views.tcl &&) true
+
+layout-$(1): gds-$(1) views-$(1)
+endef
+
+FLOW_CORNER_TAG_slow := ss
+FLOW_CORNER_TAG_typical := tt
+FLOW_CORNER_TAG_fast := ff
+
+$(eval $(call FLOW_CLOSING_LEVEL,hjp_partition))

@@ -1,0 +1,153 @@
+# Settings and procedures of the stages after placement
+
+# kit layouts for the GDS merge
+set kit(layer_technology) $kit(platform)/KLayout/asap7.lyt
+set kit(cell_gds) [lmap vt $kit(vts) {string cat $kit(platform)/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
+set kit(macro_gds) [lmap macro $kit(macros) {
+    expr {[file exists $kit(platform)/gds/$macro.gds] ? "$kit(platform)/gds/$macro.gds" : [continue]}
+}]
+
+# Read the kit's views at each named corner, the macros' views at every one, then the database.
+proc load_corners {database corners} {
+    global kit
+    define_corners {*}$corners
+    read_lef $kit(tech_lef)
+    foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach lib [concat $kit(libs,$corner) $kit(macro_libs)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $database
+}
+
+# Read the constraints against the built tree and price clock wires on their own layer.
+# The SDC reads the tree's mean arrival for its port budgets, so it is read again once
+# the tree stands.
+proc load_tree_constraints {} {
+    global cts routing
+    set ::clock_tree_built 1
+    load_constraints
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $cts(wire_layer)
+    set_routing_layers -signal $routing(min_layer)-$routing(max_layer) \
+        -clock $routing(clock_min_layer)-$routing(max_layer)
+}
+
+# Join the supply pins of new cells to the grid's nets.
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+# Driver pin of a net, or an empty string.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Nets from each request select to its macro pins
+# A pin's net is followed back through buffers and inverters up to the first cell with
+# more than one signal input, which is the select. Hold repair must stay off these nets,
+# because a delay there also slows the request from the crossbar.
+proc select_nets {} {
+    global cts
+    set found {}
+    if {$cts(select_master) eq ""} {
+        return $found
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $cts(select_master)} continue
+        foreach iterm [$inst getITerms] {
+            if {![regexp $cts(select_pins) [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                lappend found $net
+                set driver [net_driver $net]
+                if {$driver eq ""} break
+                set inputs [lmap pin [[$driver getInst] getITerms] {
+                    expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? $pin : [continue]}
+                }]
+                if {[llength $inputs] != 1} break
+                set net [[lindex $inputs 0] getNet]
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+# Repair hold with the select nets held.
+# The nets are named in a file beside the stage's reports, and their drivers are counted
+# before and after, so that the report shows that the repair left them alone.
+proc repair_hold_off_selects {margin buffer_percent report} {
+    global cts
+    set nets [select_nets]
+    set names [lmap net $nets {$net getName}]
+    set before [lmap net $nets {[net_driver $net] getInst}]
+    foreach name $names {
+        set_dont_touch [get_nets $name]
+    }
+    if {[llength $cts(hold_cells)]} {
+        unset_dont_use $cts(hold_cells)
+    }
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    if {[llength $cts(hold_cells)]} {
+        set_dont_use $cts(hold_cells)
+    }
+    foreach name $names {
+        unset_dont_touch [get_nets $name]
+    }
+    set after [lmap net [lmap name $names {[ord::get_db_block] findNet $name}] {[net_driver $net] getInst}]
+    set moved 0
+    foreach old $before new $after {
+        if {$old ne $new} {
+            incr moved
+        }
+    }
+    set out [open $report w]
+    puts $out "select nets held: [llength $names], drivers changed: $moved"
+    puts $out [join $names \n]
+    close $out
+    puts "Hold repair: [llength $names] select nets held, $moved of their drivers changed"
+}
+
+# Write setup and hold WNS and TNS at each corner.
+proc report_corner_slack {file} {
+    set out [open $file w]
+    foreach scene [sta::scenes] {
+        foreach side {max min} label {setup hold} {
+            set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            puts $out [format "%-5s %-5s WNS %8.1f ps  TNS %10.1f ps" [$scene name] $label $wns $tns]
+        }
+    }
+    close $out
+    set in [open $file]
+    puts [string trim [read $in]]
+    close $in
+}
+
+# Write the paths that the plan follows on their own: crossbar to SRAM request pins and SRAM
+# read data to the bank result registers, setup at the slow corner and hold at the fast one.
+proc report_bank_paths {reports} {
+    global floorplan place
+    set banks [get_cells -filter "ref_name == $floorplan(bank_master)" *]
+    set request_pins {}
+    foreach pin [get_pins -of_objects $banks -filter "direction == input"] {
+        if {[regexp {/(addr_in\[\d+\]|ce_in|we_in)$} [get_full_name $pin]]} {
+            lappend request_pins $pin
+        }
+    }
+    set fields {capacitance slew fanout}
+    report_checks -path_delay max -scenes slow -to $request_pins -digits 1 -fields $fields > $reports/crossbar_to_sram.rpt
+    report_checks -path_delay min -scenes fast -to $request_pins -digits 1 -fields $fields > $reports/sram_request_hold.rpt
+    set results [get_cells -quiet $place(result_registers)]
+    report_checks -path_delay max -scenes slow -from $banks -to $results -digits 1 -fields $fields > $reports/read_to_compare.rpt
+}

@@ -1,0 +1,89 @@
+# Routing
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/closing.tcl
+source $::env(CLOCK_REPORT)
+load_corners $::env(INPUT_DB) {slow fast}
+load_tree_constraints
+set reports $stage_dir/reports
+file mkdir $reports
+
+# route globally
+# An overflow stops the stage here, since the router is given no leave to accept one.
+set_global_routing_layer_adjustment $routing(min_layer)-$routing(max_layer) $route(layer_adjustment)
+set start [clock seconds]
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+set global_seconds [expr {[clock seconds] - $start}]
+estimate_parasitics -global_routing
+report_corner_slack $reports/slack_global.rpt
+
+# repair timing on the global routes
+global_route -start_incremental
+repair_design -slew_margin $place(repair_slew_margin) -cap_margin $place(repair_cap_margin)
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_hold_off_selects $route(hold_margin) $cts(hold_buffer_percent) $reports/select_nets.rpt
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corner_slack $reports/slack_repaired.rpt
+report_bank_paths $reports
+report_checks -path_delay max -scenes slow -group_path_count 50 -format end > $reports/ends_global.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 -fields {capacitance slew fanout} > $reports/worst_global.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 -fields {capacitance slew fanout} > $reports/worst_hold_global.rpt
+
+# route in detail only when timing is nearly met
+# Detailed routing takes most of the stage and keeps what the global routes give, so a
+# layout that misses by more than the gate is sent back first.
+foreach scene [sta::scenes] {
+    foreach side {max min} gate [list $route(setup_gate) $route(hold_gate)] {
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        if {$wns < $gate} {
+            error [format "route: %s slack %.1f ps at %s on the global routes, under the gate of %.1f ps" \
+                [expr {$side eq "max" ? "setup" : "hold"}] $wns [$scene name] $gate]
+        }
+    }
+}
+
+# fill the rows ahead of detailed routing
+# Decap cells placed after routing can break spacing to the wires, so the router sees them.
+# Each threshold flavour has its own implant, so a gap takes fill of its neighbours' flavour.
+set fill_cells {}
+foreach cell $kit(fill_cells) {
+    foreach vt $kit(vts) {
+        lappend fill_cells [regsub {_R$} $cell _$vt]
+    }
+}
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+# route in detail
+set start [clock seconds]
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $routing(min_layer) \
+    -top_routing_layer $routing(max_layer) -verbose 1
+set detailed_seconds [expr {[clock seconds] - $start}]
+
+# count the router's markers and the antenna faults
+set markers 0
+if {[file exists $reports/drc.rpt]} {
+    set in [open $reports/drc.rpt]
+    foreach line [split [read $in] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $in
+}
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+set wiring [check_wiring]
+report_wire_length -summary > $reports/wire_length.rpt
+set out [open $reports/route.rpt w]
+puts $out "global route $global_seconds s, detailed route $detailed_seconds s"
+puts $out "router markers $markers, antenna faults $antennas, wiring faults $wiring"
+close $out
+puts "Route: $markers router markers, $antennas antenna faults, $wiring wiring faults"
+
+report_cells $stage_dir/cells.rpt
+report_utilization $stage_dir/utilization.rpt
+save_stage routed
