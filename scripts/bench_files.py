@@ -5,7 +5,12 @@ import sys
 
 level = sys.argv[1]
 design = json.load(open(f"designs/{level}.json"))
-files = ["tb/cells/ICGx1_ASAP7_75t_L.sv"] + design["files"] + design["bench"]["files"]
+cells = [
+    "tb/cells/ICGx1_ASAP7_75t_L.sv",
+    "tb/cells/INVx1_ASAP7_75t_R.sv",
+    "tb/cells/AO22x2_ASAP7_75t_R.sv",
+]
+files = cells + design["files"] + design["bench"]["files"]
 seen = set()
 for name in files:
     if name not in seen:

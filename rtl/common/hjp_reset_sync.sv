@@ -22,6 +22,22 @@ module hjp_reset_sync (
   end
 
   // hand the port reset to scan in test mode
-  assign rst_out_n = test_mode ? rst_in_n : hold_n;
+  // The bypass is built from kit cells, so that synthesis cannot merge it into
+  // the logic that the reset feeds. With test_mode held low, case analysis then
+  // stops the port reset at this mux and every other path runs through the flops.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass_mux (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (hold_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
