@@ -12,8 +12,10 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/hjp_top/top.mk
+-include tools/netsim.mk
+-include mk/targets.mk mk/netsim.mk mk/flat.mk mk/equiv.mk
 
-.PHONY: help ci lock model bench signoff views clean-signoff
+.PHONY: help ci lock model bench signoff handoff views clean-signoff
 
 help:
 	@echo "make ci          checks that run on every landing"
@@ -21,7 +23,8 @@ help:
 	@echo "make model       Murphi protocol models"
 	@echo "make sim-partition TEST=workload, make sim-top TEST=workload   one bench run in the simulator"
 	@echo "make place-hjp_partition, make place-hjp_top                   flow through placement"
-	@echo "make signoff     every level from RTL to GDS, then the whole sign-off"
+	@echo "make signoff     every level from RTL to GDS, then the whole sign-off and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC of every level in build/handoff"
 
 # Check the locked limits
 lock:
@@ -47,6 +50,60 @@ early-%: place-%
 
 ci:
 	bash .ci/checks.sh
+
+# Hold a routed level to no router marker, antenna fault or unrouted net, and no negative
+# slack that the pending list leaves out
+check-route-%:
+	python3 scripts/check_route.py --level $* --route $(BUILD)/$*/route/reports/route.rpt \
+	    --slack $(BUILD)/$*/final/reports/slack.rpt
+
+# The route gate must fail on a report with markers, unrouted nets and unlisted slack.
+check-route-bad:
+	@if python3 scripts/check_route.py --level hjp_partition --route tests/cases/route_bad/route.rpt \
+	    --slack tests/cases/route_bad/slack.rpt --pending tests/cases/route_bad/pending; then \
+	    echo "the route gate passed a bad report"; exit 1; \
+	else echo "the route gate failed the bad report, as it must"; fi
+
+# Build every level to GDS, then run the whole sign-off of each and the project's own
+# checks. Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_FULL_JOBS ?= 4
+OWN_CHECKS = check-route-hjp_partition check-route-hjp_top check-targets-hjp_partition check-targets-hjp_top \
+    scan-map scan-shift-hjp_partition scan-shift-hjp_top xprop-hjp_partition xprop-hjp_top \
+    bist-netlist-hjp_partition bist-netlist-hjp_top flat-timing
+
+signoff: layout-hjp_partition layout-hjp_top
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff_$$level.log 2>&1 \
+	        || failed="$$failed signoff:$$level"; \
+	    tail -n 1 $(BUILD)/signoff_$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    echo "$$check: $$(tail -n 1 $(BUILD)/$$check.log)"; \
+	done; \
+	echo "signoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# Collect the hand-off views of every level
+HANDOFF := $(BUILD)/handoff
+handoff: layout-hjp_partition layout-hjp_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/hjp_partition $(HANDOFF)/hjp_top
+	cp $(BUILD)/hjp_partition/final/final.gds $(HANDOFF)/hjp_partition/hjp_partition.gds
+	cp $(BUILD)/hjp_partition/final/hjp_partition.lef $(HANDOFF)/hjp_partition/
+	cp $(BUILD)/hjp_partition/views/hjp_partition_*.lib $(HANDOFF)/hjp_partition/
+	cp $(BUILD)/hjp_partition/final/final.v $(HANDOFF)/hjp_partition/hjp_partition.v
+	for corner in slow typical fast; do \
+	    cp $(BUILD)/hjp_partition/final/$$corner.spef $(HANDOFF)/hjp_partition/hjp_partition_$$corner.spef; \
+	    cp $(BUILD)/hjp_top/final/$$corner.spef $(HANDOFF)/hjp_top/hjp_top_$$corner.spef; \
+	done
+	cp constraints/hjp_partition.sdc $(HANDOFF)/hjp_partition/
+	cp $(BUILD)/hjp_top/final/final.gds $(HANDOFF)/hjp_top/hjp_top.gds
+	cp $(BUILD)/hjp_top/final/final.v $(HANDOFF)/hjp_top/hjp_top.v
+	cp constraints/hjp_top.sdc $(HANDOFF)/hjp_top/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
 
 # Prove the placed netlist of a level equal to its RTL
 equiv-%: place-%
