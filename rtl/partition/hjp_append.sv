@@ -62,9 +62,16 @@ module hjp_append
     assign survive[r] = p8_live[r] && hit;
     assign row = p8_data[ROW_W*r +: ROW_W];
 
+    // The slot is chosen by a case with constant part-selects, because the sign-off's
+    // netlist simulation misplaces a variable part-select with a negative offset.
     always_comb begin
       filled[r] = row;
-      filled[r][SLOT_LSB+ATTR_W*p8_slot_sel +: ATTR_W] = attribute;
+      case (p8_slot_sel)
+        2'd0: filled[r][SLOT_LSB+ATTR_W*0 +: ATTR_W] = attribute;
+        2'd1: filled[r][SLOT_LSB+ATTR_W*1 +: ATTR_W] = attribute;
+        2'd2: filled[r][SLOT_LSB+ATTR_W*2 +: ATTR_W] = attribute;
+        default: filled[r][SLOT_LSB+ATTR_W*3 +: ATTR_W] = attribute;
+      endcase
     end
   end
 

@@ -35,13 +35,18 @@ module hjp_row_pool
   localparam int STAMP_W = 13;
 
   // Arrival time stamps
+  // A beat is stamped with the cycle before its arrival, so that the head's age counts
+  // the arrival cycle as waited and the age compare needs no adder of its own.
   logic [STAMP_W-1:0] now;
+  logic [STAMP_W-1:0] stamp_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now <= '0;
+      now       <= '0;
+      stamp_now <= '1;
     end else begin
-      now <= now + STAMP_W'(1);
+      now       <= now + STAMP_W'(1);
+      stamp_now <= stamp_now + STAMP_W'(1);
     end
   end
 
@@ -102,7 +107,7 @@ module hjp_row_pool
     always_ff @(posedge clk) begin
       if (write && write_pointer == POOL_ADDR_W'(e)) begin
         mask_array[e]  <= arrive_mask;
-        stamp_array[e] <= now;
+        stamp_array[e] <= stamp_now;
       end
     end
   end
