@@ -13,6 +13,7 @@ module hjp_row_source (
 
   // controls
   int            gap_percent  = 0;
+  int            spacing      = 1;
   bit            enable       = 1'b1;
   bit            noise        = 1'b1;
   bit            send_in_reset = 1'b0;
@@ -102,6 +103,7 @@ module hjp_row_source (
       mask  = 4'b1111;
       beats_in_reset++;
     end else if (rst_n && link_up && enable && credits > 0 && pending.size() != 0
+                 && (last_sent < 0 || cycle + 1 - last_sent >= spacing)
                  && !(gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
       beat_t beat;
       beat  = pending.pop();

@@ -191,6 +191,18 @@ module hjp_partition_tb;
       return key;
     endfunction
 
+    // Fill a row whose mask bit is 0 with a header that no row uses and a
+    // loaded key in every key field, so that it survives if it is ever probed.
+    function row_t decoy_row();
+      row_t row;
+      row = random_row();
+      row[31:0] = 32'hE000_0000 | ($urandom() & 32'h0FFF_FFFF);
+      if (hit_keys.size() != 0)
+        for (int k = 0; k < 4; k++)
+          row[32 + 32 * k +: 32] = hit_keys[$urandom_range(hit_keys.size() - 1)];
+      return row;
+    endfunction
+
     // Build a row with a fresh header and the given probe key.
     function row_t make_row(logic [31:0] key);
       row_t row;
@@ -213,7 +225,7 @@ module hjp_partition_tb;
           scoreboard.expect_row(rows[r], survive, result, next_beat);
           data[384 * r +: 384] = rows[r];
         end else begin
-          data[384 * r +: 32] = 32'hE000_0000 | ($urandom() & 32'h0FFF_FFFF);
+          data[384 * r +: 384] = decoy_row();
         end
       end
       next_beat++;
@@ -231,7 +243,7 @@ module hjp_partition_tb;
                                    rows_apart ? -1 : next_beat);
           data[384 * r +: 384] = rows[r];
         end else begin
-          data[384 * r +: 32] = 32'hE000_0000 | ($urandom() & 32'h0FFF_FFFF);
+          data[384 * r +: 384] = decoy_row();
         end
       end
       next_beat++;
@@ -411,6 +423,8 @@ module hjp_partition_tb;
   post_state_t post_state   = POST_RESET;
   longint      release_edge = 0;
   int          announce     = 0;
+  int          owed         = 0;
+  longint      credit_due [$];
   int          reset_edges  = 0;
   bit          armed        = 1'b0;
   longint      idle_low_until = 0;
@@ -606,6 +620,7 @@ module hjp_partition_tb;
       if (reset_edges >= 2)
         armed = 1'b1;
       post_state    = POST_RESET;
+      credit_due.delete();
       tl_words_left = 0;
       tl_clearing   = 1'b0;
       tl_offer_edge = -1;
@@ -648,27 +663,44 @@ module hjp_partition_tb;
           if (now() - release_edge < CLEAR_CYCLES || now() - release_edge > CLEAR_CYCLES + 8)
             bench_error($sformatf("post-reset: first credit %0d cycles after the reset", now() - release_edge));
           bench_note($sformatf("post-reset: first credit %0d cycles after the reset", now() - release_edge));
-          announce   = 1;
+          announce   = 0;
+          owed       = LINK_CREDITS;
           post_state = POST_ANNOUNCE;
         end else if (now() - release_edge > CLEAR_CYCLES + 8) begin
           bench_error("post-reset: no credit after the clear");
           post_state = POST_DONE;
         end
       end
-      POST_ANNOUNCE: begin
-        if (rin_credit === 1'b1) begin
-          announce++;
-        end else begin
-          if (announce != LINK_CREDITS)
-            bench_error($sformatf("post-reset: %0d credit pulses announced", announce));
-          post_state = POST_DONE;
-        end
-      end
+      POST_ANNOUNCE: ;
       POST_DONE: begin
         if (sts_ready !== 1'b1)
           bench_error($sformatf("post-reset: sts_ready is %b at cycle %0d", sts_ready, now()));
       end
     endcase
+
+    // The partition owes 64 credits from its announcement plus one for each
+    // beat that has left its row buffer, and pulses in every cycle in which it
+    // owes one. A beat sent into the idle partition leaves after 6 cycles.
+    if (post_state == POST_ANNOUNCE) begin
+      bit expected;
+      while (credit_due.size() != 0 && credit_due[0] <= now()) begin
+        owed++;
+        void'(credit_due.pop_front());
+      end
+      expected = owed > 0;
+      if (rin_credit !== expected)
+        bench_error($sformatf("post-reset: rin_credit %b at cycle %0d, expected %b after %0d pulses",
+                              rin_credit, now(), expected, announce));
+      if (expected) begin
+        owed--;
+        announce++;
+      end else if (credit_due.size() == 0) begin
+        bench_note($sformatf("post-reset: %0d credit pulses in a row", announce));
+        post_state = POST_DONE;
+      end
+    end
+    if (rin_valid === 1'b1 && (post_state == POST_CLEAR || post_state == POST_ANNOUNCE))
+      credit_due.push_back(now() + 6);
     if (post_state == POST_CLEAR && (sts_ready !== 1'b1 || now() - release_edge < CLEAR_CYCLES) && tl_ready !== 1'b0)
       bench_error($sformatf("post-reset: tl_ready high during the clear at cycle %0d", now()));
   endfunction
@@ -1014,26 +1046,59 @@ module hjp_partition_tb;
     u_source.gap_percent = 0;
 
     // flush under traffic: a lone survivor waits FLUSH_CYCLES while all-miss beats pass
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       int     flush;
+      int     misses;
       longint taken;
-      flush = k == 0 ? 20 : (k == 1 ? 8 : 3);
+      flush = k == 0 ? 20 : (k == 1 ? 8 : (k == 2 ? 3 : 200));
+      misses = flush / 2 + 40;
       cfg_flush_cycles = 8'(flush);
       bench_note($sformatf("flush under traffic, FLUSH_CYCLES %0d", flush));
       rows[0] = stim.make_row(stim.hit_key());
       stim.send_beat(rows, 4'b0001);
-      for (int i = 0; i < 50; i++) begin
+      for (int i = 0; i < misses; i++) begin
         for (int r = 0; r < 4; r++)
           rows[r] = stim.make_row(stim.miss_key());
         stim.send_beat(rows, 4'b1111);
       end
       drain(2000);
-      taken = scoreboard.out_cycle(stim.next_header - 201) - scoreboard.sent_cycle(stim.next_header - 201);
+      taken = scoreboard.out_cycle(stim.next_header - 4 * misses - 1)
+              - scoreboard.sent_cycle(stim.next_header - 4 * misses - 1);
       bench_note($sformatf("lone survivor took %0d cycles", taken));
       if (taken != LATENCY + flush)
         bench_error($sformatf("flush: survivor took %0d cycles with FLUSH_CYCLES %0d, expected %0d",
                               taken, flush, LATENCY + flush));
     end
+
+    // a held survivor leaves as soon as the last beat behind it has been
+    // probed; every beat is free of bank conflicts
+    u_source.spacing = 2;
+    cfg_flush_cycles = 8'd200;
+    for (int k = 1; k <= 4; k++) begin
+      logic [31:0] header;
+      longint      last_sent;
+      longint      left;
+      int          lane_banks [4];
+      bench_note($sformatf("held survivor with %0d all-miss beats behind it", k));
+      header = stim.next_header;
+      stim.pick_banks(lane_banks);
+      rows[0] = stim.make_row(stim.hit_key_in_bank(lane_banks[0]));
+      stim.send_beat(rows, 4'b0001);
+      for (int i = 0; i < k; i++) begin
+        stim.pick_banks(lane_banks);
+        for (int r = 0; r < 4; r++)
+          rows[r] = stim.make_row(stim.miss_key_in_bank(lane_banks[r]));
+        stim.send_beat(rows, 4'b1111);
+      end
+      drain(2000);
+      last_sent = scoreboard.sent_cycle(stim.next_header - 1);
+      left = scoreboard.out_cycle(header);
+      if (left != last_sent + LATENCY)
+        bench_error($sformatf("flush: survivor left %0d cycles after the last beat arrived, expected %0d",
+                              left - last_sent, LATENCY));
+    end
+    u_source.spacing = 1;
+    cfg_flush_cycles = 8'd8;
 
     // FLUSH_CYCLES lowered while a survivor waits takes effect at once
     begin
@@ -1259,6 +1324,60 @@ module hjp_partition_tb;
       stim.send_random_beat(70, 5);
   endtask
 
+  // Load keys whose products end in twenty ones or twenty zeros, and a few
+  // keys of regular bit patterns, under several multipliers. A hash that is
+  // off by a carry anywhere below bit 20 moves such a key to another bucket,
+  // where it misses.
+  task automatic hash_sweep();
+    logic [31:0] mults [8];
+    logic [31:0] patterns [12];
+    mults    = '{32'h9E37_79B1, 32'hFFFF_FFFF, 32'h0000_0001, 32'h8000_0001, 32'hAAAA_AAAB, 32'h5555_5555,
+                 32'h6A09_E667, $urandom() | 32'd1};
+    patterns = '{32'hFFFF_FFFF, 32'h8000_0000, 32'h7FFF_FFFF, 32'hAAAA_AAAA, 32'h5555_5555, 32'h0000_0001,
+                 32'hDB6D_B6DB, 32'h9249_2492, 32'h2492_4924, 32'h4924_9249, 32'hFFFF_0000, 32'h0000_FFFF};
+    for (int m = 0; m < 8; m++) begin
+      word_t       words [$];
+      logic [31:0] keys [$];
+      row_t        rows [4];
+      bench_note($sformatf("hash sweep, HASH_MULT %08h", mults[m]));
+      set_cfg(ref_get_key_sel(P), ref_get_slot_sel(P), mults[m]);
+      u_clock.wait_cycles(4);
+      stim.forget_keys();
+      words.push_back(ref_make_header(1, 0, 0, 0, 0));
+      for (int bank = 0; bank < 16; bank++) begin
+        int first;
+        first = $urandom_range(255);
+        words.push_back(ref_make_header(0, 0, bank, first, 4));
+        for (int i = 0; i < 4; i++) begin
+          logic [31:0] key0;
+          logic [31:0] key1;
+          key0 = ref_key_for(P, bank, (first + i) % 256, 0);
+          key1 = ref_key_for(P, bank, (first + i) % 256, 20'hF_FFFE);
+          words.push_back(ref_make_bucket(key0, stim.random_word(), key1, stim.random_word()));
+          keys.push_back(key0);
+          keys.push_back(key1);
+        end
+      end
+      foreach (patterns[k]) begin
+        int bank;
+        int bucket;
+        ref_bank_bucket(P, patterns[k], bank, bucket);
+        words.push_back(ref_make_header(0, 0, bank, bucket, 1));
+        words.push_back(ref_make_bucket(patterns[k], stim.random_word(), '0, '0));
+        keys.push_back(patterns[k]);
+      end
+      foreach (keys[k])
+        stim.hit_keys.push_back(keys[k]);
+      load(words);
+      for (int i = 0; i < keys.size(); i += 4) begin
+        for (int r = 0; r < 4; r++)
+          rows[r] = stim.make_row(keys[(i + r) % keys.size()]);
+        stim.send_beat(rows, 4'b1111);
+      end
+      drain(4000);
+    end
+  endtask
+
   // Run config: KEY_SEL, SLOT_SEL and HASH_MULT changed under traffic
   task automatic test_config();
     logic [31:0] mult_new;
@@ -1359,6 +1478,7 @@ module hjp_partition_tb;
       stim.check_sides(first_beat, stim.next_beat, change_edge, what);
     end
     u_source.gap_percent = 0;
+    hash_sweep();
     for (int i = 0; i < 100; i++)
       stim.send_random_beat(60, 5);
   endtask
@@ -1393,6 +1513,31 @@ module hjp_partition_tb;
     u_sink.withhold = 1'b1;
     u_clock.wait_cycles(300);
     u_sink.withhold = 1'b0;
+    drain(8000);
+    check_rin_credits("withheld");
+
+    // beats sent on the first credits: their returns extend the announcement
+    bench_note("beats on the first credits after a reset");
+    reset_dut(RESET_CYCLES);
+    credits_granted = 40;
+    u_sink.grant(40);
+    u_source.spacing = 2;
+    for (int i = 0; i < 24; i++) begin
+      int   lane_banks [4];
+      row_t rows [4];
+      stim.pick_banks(lane_banks);
+      for (int r = 0; r < 4; r++)
+        rows[r] = stim.make_row(stim.miss_key_in_bank(lane_banks[r]));
+      stim.send_beat(rows, 4'b1111);
+    end
+    while (post_state != POST_DONE)
+      @(posedge core_clk);
+    if (announce != LINK_CREDITS + 24)
+      bench_error($sformatf("credit: %0d pulses in a row for 64 credits and 24 beats", announce));
+    u_source.spacing = 1;
+    fill_table(8);
+    for (int i = 0; i < 200; i++)
+      stim.send_random_beat(60, 5);
   endtask
 
   // Run backpressure: rout_credit withheld for 500 cycles with a load inside
@@ -1496,6 +1641,74 @@ module hjp_partition_tb;
       stim.send_hit_beat();
   endtask
 
+  // Park one beat behind another and follow it with a steady stream, one
+  // conflict-free beat every two cycles, so that the issue stage is never free
+  // without an arrival. A parked beat enters the issue stage in the first
+  // arrival slot in which it has waited at least AGE_LIMIT cycles, and the
+  // beat of that slot is parked in its place. Every beat must leave exactly
+  // LATENCY cycles after the slot in which it entered.
+  task automatic exact_age(int age, int stream);
+    logic [31:0] headers [$];
+    longint      arrival [$];
+    longint      expected [$];
+    int          parked [$];
+    int          lane_banks [4];
+    row_t        rows [4];
+    longint      base;
+    int          displaced;
+    bench_note($sformatf("AGE_LIMIT %0d, one parked beat ahead of %0d streamed beats", age, stream));
+    cfg_age_limit = 12'(age);
+    u_clock.wait_cycles(4);
+    base = u_source.beats_sent;
+    for (int b = 0; b < stream + 2; b++) begin
+      stim.pick_banks(lane_banks);
+      for (int r = 0; r < 4; r++)
+        rows[r] = stim.make_row(stim.hit_key_in_bank(lane_banks[r]));
+      headers.push_back(rows[0][31:0]);
+      stim.send_beat(rows, 4'b1111);
+
+      // the first three go back to back, the rest every other cycle
+      if (b == 2) begin
+        wait_sent(base + 3);
+        u_source.spacing = 2;
+      end
+    end
+    drain(4000);
+    u_source.spacing = 1;
+
+    // beat 1 is parked; beat 0 and beats 2 onwards arrive in the slots
+    foreach (headers[b])
+      arrival.push_back(scoreboard.sent_cycle(headers[b]));
+    for (int b = 0; b < headers.size(); b++) begin
+      longint slot;
+      slot = b == 0 ? arrival[0] : arrival[0] + 2 * (b - 1);
+      if (b != 1 && arrival[b] != slot) begin
+        bench_error($sformatf("age: beat %0d sent at %0d, not in its slot at %0d", b, arrival[b], slot));
+        return;
+      end
+      expected.push_back(-1);
+    end
+    expected[0] = arrival[0] + LATENCY;
+    parked.push_back(1);
+    displaced = 0;
+    for (int b = 2; b < headers.size(); b++) begin
+      if (parked.size() != 0 && arrival[b] - arrival[parked[0]] >= age) begin
+        expected[parked[0]] = arrival[b] + LATENCY;
+        void'(parked.pop_front());
+        parked.push_back(b);
+        displaced++;
+      end else begin
+        expected[b] = arrival[b] + LATENCY;
+      end
+    end
+    foreach (headers[b]) begin
+      if (expected[b] >= 0 && scoreboard.out_cycle(headers[b]) != expected[b])
+        bench_error($sformatf("age: beat %0d sent at %0d left at %0d, expected %0d", b, arrival[b],
+                              scoreboard.out_cycle(headers[b]), expected[b]));
+    end
+    bench_note($sformatf("%0d beats took the place of a newer one", displaced));
+  endtask
+
   // Run r4_age: fill the pool during a clear, then conflict-free traffic
   task automatic test_r4_age();
     word_t       words [$];
@@ -1551,7 +1764,8 @@ module hjp_partition_tb;
           survive_new[r] = ref_probe(P, rows[r], new_rows[r]);
         ref_clear(P);
         stim.rows_apart = 1'b1;
-        stim.send_beat_either(rows, 4'b1111, survive_old, old_rows, survive_new, new_rows);
+        stim.send_beat_either(rows, b % 4 == 0 ? 4'($urandom()) : 4'b1111, survive_old, old_rows, survive_new,
+                              new_rows);
         stim.rows_apart = 1'b0;
       end
       park_last = stim.next_header - 1;
@@ -1586,6 +1800,11 @@ module hjp_partition_tb;
         bench_error($sformatf("age: a row waited %0d cycles, above AGE_LIMIT + 448 + %0d = %0d",
                               worst_park > worst_stream ? worst_park : worst_stream, LATENCY, bound));
     end
+
+    // exact priority of an aged beat, at an odd and an even limit
+    u_sink.delay_max = 1;
+    exact_age(21, 720);
+    exact_age(30, 980);
     cfg_age_limit = 12'd256;
   endtask
 
@@ -1648,6 +1867,21 @@ module hjp_partition_tb;
     drain(4000);
     check_rin_credits("after reset");
 
+    // resets while rows stream out, at four phases of the output
+    for (int phase = 0; phase < 4; phase++) begin
+      longint beats_before;
+      bench_note($sformatf("reset %0d cycles after a beat left", phase));
+      for (int i = 0; i < 60; i++)
+        stim.send_hit_beat();
+      beats_before = u_sink.beats;
+      while (u_sink.beats < beats_before + 12)
+        @(posedge core_clk);
+      u_clock.wait_cycles(phase);
+      reset_dut(RESET_CYCLES);
+      start_link(64);
+      fill_table(4);
+    end
+
     bench_note("reset during the post-reset clear");
     u_source.send_in_reset = 1'b1;
     u_sink.pulse_in_reset  = 1'b1;
@@ -1663,10 +1897,82 @@ module hjp_partition_tb;
       stim.send_random_beat(70, 5);
   endtask
 
+  localparam int PART_MACROS = 22;
+
+  // Stick one bit of a macro at its first or last word, at the bottom or top
+  // of the word, at 0 or 1, varied by the macro number.
+  function automatic void edge_fault(int slot, int macro);
+    string path;
+    int    words;
+    int    bits;
+    if (macro < 16) begin
+      path  = $sformatf("g_bank[%0d].u_bank.u_sram.u_macro", macro);
+      words = 256;
+      bits  = 128;
+    end else begin
+      path  = $sformatf("u_pool.g_macro[%0d].u_sram.u_macro", macro - 16);
+      words = 64;
+      bits  = 256;
+    end
+    hjp_sram_fault_pkg::set_fault(slot, path, macro % 2 == 0 ? words - 1 : 0, (macro / 2) % 2 == 0 ? bits - 1 : 0,
+                                  1'((macro / 4) % 2));
+  endfunction
+
+  // Start March C- and check its result: bist_done within the bound and no
+  // earlier, then done, fail and the map held. A second start in mid-run is
+  // ignored when asked for.
+  task automatic march_run(int run, logic [21:0] expected_map, bit restart, ref longint clean_length);
+    longint start_edge;
+    longint done_edge;
+    bit     fault_run;
+    fault_run = expected_map != '0;
+    @(negedge core_clk);
+    bist_start = 1'b1;
+    bist_used  = 1'b1;
+    @(negedge core_clk);
+    bist_start = 1'b0;
+    start_edge = now();
+    done_edge  = -1;
+    while (now() - start_edge < 2700) begin
+      @(posedge core_clk);
+      if (now() - start_edge >= 2 && bist_done === 1'b1) begin
+        done_edge = now();
+        break;
+      end
+      if (now() - start_edge >= 2 && (bist_done !== 1'b0))
+        bench_error($sformatf("bist: bist_done is %b during the run", bist_done));
+      if (restart && now() - start_edge == 1000) begin
+        @(negedge core_clk);
+        bist_start = 1'b1;
+        @(negedge core_clk);
+        bist_start = 1'b0;
+      end
+    end
+    if (done_edge < 0) begin
+      bench_error("bist: no bist_done within 2,700 cycles");
+      return;
+    end
+    bench_note($sformatf("bist_done %0d cycles after the start, fail %b, map %h", done_edge - start_edge,
+                         bist_fail, sts_bist_map));
+    if (done_edge - start_edge > 2600 || done_edge - start_edge < 2560)
+      bench_error($sformatf("bist: done %0d cycles after the start, outside 2,560 to 2,600", done_edge - start_edge));
+    if (clean_length == 0)
+      clean_length = done_edge - start_edge;
+    else if (!fault_run && done_edge - start_edge != clean_length)
+      bench_error($sformatf("bist: run %0d took %0d cycles, the first %0d", run, done_edge - start_edge, clean_length));
+    for (int i = 0; i < 60; i++) begin
+      if (bist_done !== 1'b1 || bist_fail !== fault_run || sts_bist_map !== expected_map) begin
+        bench_error($sformatf("bist: done %b fail %b map %h, expected 1 %b %h", bist_done, bist_fail,
+                              sts_bist_map, fault_run, expected_map));
+        break;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
   // Run bist: a clean March C- run, an ignored start, and injected faults
   task automatic test_bist();
     longint clean_length;
-    bit     fault_run;
     boot(64);
 
     bench_note("reset into BIST mode");
@@ -1683,66 +1989,50 @@ module hjp_partition_tb;
     start_link(64);
 
     clean_length = 0;
-    for (int run = 0; run < 4; run++) begin
-      longint start_edge;
-      longint done_edge;
+    for (int run = 0; run < 10; run++) begin
       logic [21:0] expected_map;
-      fault_run = run == 2;
-      expected_map = fault_run ? (22'd1 << 5) | (22'd1 << 18) : '0;
-      if (fault_run) begin
+      expected_map = '0;
+      hjp_sram_fault_pkg::clear_faults();
+      if (run == 2) begin
         hjp_sram_fault_pkg::set_fault(0, "g_bank[5].u_bank.u_sram.u_macro", 17, 33, 1'b1);
         hjp_sram_fault_pkg::set_fault(1, "u_pool.g_macro[2].u_sram.u_macro", 40, 100, 1'b0);
-      end else begin
-        hjp_sram_fault_pkg::clear_faults();
-      end
-      if (fault_run)
+        expected_map = (22'd1 << 5) | (22'd1 << 18);
         bench_note($sformatf("March C- run %0d with a stuck bit in bank 5 and pool macro 2", run));
-      else
+      end else if (run >= 3 && run <= 8) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          int macro;
+          macro = (4 * (run - 3) + slot) % PART_MACROS;
+          expected_map[macro] = 1'b1;
+          edge_fault(slot, macro);
+        end
+        bench_note($sformatf("March C- run %0d with stuck bits at the first and last words, map %h", run,
+                             expected_map));
+      end else begin
         bench_note($sformatf("March C- run %0d", run));
-      @(negedge core_clk);
-      bist_start = 1'b1;
-      bist_used  = 1'b1;
-      @(negedge core_clk);
-      bist_start = 1'b0;
-      start_edge = now();
-      done_edge  = -1;
-      while (now() - start_edge < 2700) begin
-        @(posedge core_clk);
-        if (now() - start_edge >= 2 && bist_done === 1'b1) begin
-          done_edge = now();
-          break;
-        end
-        if (now() - start_edge >= 2 && (bist_done !== 1'b0))
-          bench_error($sformatf("bist: bist_done is %b during the run", bist_done));
-        if (run == 1 && now() - start_edge == 1000) begin
-          @(negedge core_clk);
-          bist_start = 1'b1;
-          @(negedge core_clk);
-          bist_start = 1'b0;
-        end
       end
-      if (done_edge < 0) begin
-        bench_error("bist: no bist_done within 2,700 cycles");
-        continue;
-      end
-      bench_note($sformatf("bist_done %0d cycles after the start, fail %b, map %h", done_edge - start_edge,
-                           bist_fail, sts_bist_map));
-      if (done_edge - start_edge > 2600 || done_edge - start_edge < 2560)
-        bench_error($sformatf("bist: done %0d cycles after the start, outside 2,560 to 2,600", done_edge - start_edge));
-      if (run == 0)
-        clean_length = done_edge - start_edge;
-      else if (!fault_run && done_edge - start_edge != clean_length)
-        bench_error($sformatf("bist: run %0d took %0d cycles, the first %0d", run, done_edge - start_edge, clean_length));
-      for (int i = 0; i < 60; i++) begin
-        if (bist_done !== 1'b1 || bist_fail !== fault_run || sts_bist_map !== expected_map) begin
-          bench_error($sformatf("bist: done %b fail %b map %h, expected 1 %b %h", bist_done, bist_fail,
-                                sts_bist_map, fault_run, expected_map));
-          break;
-        end
-        @(posedge core_clk);
-      end
+      march_run(run, expected_map, run == 1, clean_length);
     end
     hjp_sram_fault_pkg::clear_faults();
+
+    // a reset during a run stops it, and the next run starts clean
+    bench_note("reset during a March C- run");
+    @(negedge core_clk);
+    bist_start = 1'b1;
+    @(negedge core_clk);
+    bist_start = 1'b0;
+    u_clock.wait_cycles(1200);
+    fork
+      u_clock.assert_reset(RESET_CYCLES);
+      begin
+        u_clock.wait_cycles(2);
+        bist_used = 1'b0;
+      end
+    join
+    scoreboard.forget_pending();
+    start_link(64);
+    u_clock.wait_cycles(2700);
+    bench_note("March C- run after the reset");
+    march_run(10, '0, 1'b0, clean_length);
 
     // credits are conserved for rows sent in BIST mode
     bench_note("rows in BIST mode");
