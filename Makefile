@@ -57,6 +57,19 @@ check-route-%:
 	python3 scripts/check_route.py --level $* --route $(BUILD)/$*/route/reports/route.rpt \
 	    --slack $(BUILD)/$*/final/reports/slack.rpt
 
+# Hold a level's target checks to the pending list: a target that fails must stand there
+# as LEVEL-target-ITEM, and the check must have run to its end.
+ci-targets-%:
+	-@$(MAKE) --no-print-directory check-targets-$* > /dev/null 2>&1
+	python3 scripts/open_items.py --log $(BUILD)/targets/$*/check.log --prefix $*-target --done '^[0-9]+ passed'
+
+# The pending gate must fail on a log with an unlisted failure.
+open-items-bad:
+	@if python3 scripts/open_items.py --log tests/cases/open_items/check.log --prefix hjp_partition-target \
+	    --done '^[0-9]+ passed' --pending tests/cases/open_items/pending; then \
+	    echo "the pending gate passed a bad log"; exit 1; \
+	else echo "the pending gate failed the bad log, as it must"; fi
+
 # The route gate must fail on a report with markers, unrouted nets and unlisted slack.
 check-route-bad:
 	@if python3 scripts/check_route.py --level hjp_partition --route tests/cases/route_bad/route.rpt \
