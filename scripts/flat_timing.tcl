@@ -1,0 +1,280 @@
+# Timing across both levels
+
+source $::env(FLOW_DIR)/kit.tcl
+set scope $::env(FLAT_SCOPE)
+set corner $::env(FLAT_CORNER)
+set modes $::env(FLAT_MODES)
+set checks $::env(FLAT_CHECKS)
+set block $::env(FLAT_BLOCK)
+set top $::env(FLAT_TOP)
+set out $::env(FLAT_OUT)
+set path_count $::env(FLAT_PATHS)
+file mkdir $out
+set start [clock seconds]
+
+proc progress {text} {
+    global start scope corner
+    puts "flat $scope $corner: [expr {[clock seconds] - $start}] s, $text"
+    flush stdout
+}
+
+proc input {name} {
+    set path $::env($name)
+    if {$path eq "" || ![file isfile $path]} {
+        error "flat: $name names no file ($path)"
+    }
+    return $path
+}
+
+if {$scope ni {flat top partition}} {
+    error "flat: unknown scope $scope"
+}
+
+# read the corner's cell views
+# At the top alone the partition is the Liberty view that the top was built with.
+set libs [concat $kit(libs,$corner) $kit(macro_libs)]
+if {$scope eq "top"} {
+    lappend libs [input FLAT_PART_LIB]
+}
+foreach lib $libs {
+    if {![file isfile $lib]} {
+        error "flat: no Liberty file $lib"
+    }
+    read_liberty $lib
+}
+progress "[llength $libs] Liberty files read"
+
+# read and link the netlists
+if {$scope eq "partition"} {
+    set design $block
+    read_verilog [input FLAT_PART_NETLIST]
+} else {
+    set design $top
+    read_verilog [input FLAT_TOP_NETLIST]
+    if {$scope eq "flat"} {
+        read_verilog [input FLAT_PART_NETLIST]
+    }
+}
+link_design $design
+progress "$design linked"
+
+# refuse cells without a timing view
+# The kit's tap, fill and decap cells have no Liberty view and stay black boxes.
+set physical {}
+foreach cell [concat [list $kit(tap_cell)] $kit(fill_cells)] {
+    lappend physical [regsub {_[A-Z]+$} $cell {_*}]
+}
+set unlinked {}
+set leaves 0
+foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst is_hierarchical]} {
+        continue
+    }
+    incr leaves
+    if {[get_property $inst liberty_cell] ne "NULL"} {
+        continue
+    }
+    set master [get_property $inst ref_name]
+    set known 0
+    foreach pattern $physical {
+        if {[string match $pattern $master]} {
+            set known 1
+            break
+        }
+    }
+    if {!$known} {
+        dict lappend unlinked $master [get_full_name $inst]
+    }
+}
+if {[dict size $unlinked]} {
+    dict for {master names} $unlinked {
+        puts "flat: [llength $names] instances of $master have no timing view, [lindex $names 0] among them"
+    }
+    error "flat: unlinked instances of [join [dict keys $unlinked] {, }]"
+}
+progress "$leaves leaf instances, all with timing views"
+
+# find the partitions and their orientation in the top's layout
+set partitions {}
+set orientation {}
+if {$scope ne "partition"} {
+    set partitions [lsort [lmap inst [get_cells -filter "ref_name == $block" *] {get_full_name $inst}]]
+    if {![llength $partitions]} {
+        error "flat: $top holds no instance of $block"
+    }
+    set orient_names {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+    set def [input FLAT_TOP_DEF]
+    foreach line [split [exec grep -E " $block \\+ (PLACED|FIXED)" $def] \n] {
+        if {[regexp {^\s*-\s+(\S+)\s+\S+\s+\+\s+\S+\s+\(\s*\S+\s+\S+\s*\)\s+(\S+)} $line -> name placed]} {
+            dict set orientation $name [dict get $orient_names $placed]
+        }
+    }
+    foreach inst $partitions {
+        if {![dict exists $orientation $inst]} {
+            error "flat: $inst is not placed in $def"
+        }
+        puts "flat: $inst in [dict get $orientation $inst]"
+    }
+}
+
+# read the extracted wires, each partition copy under its own path
+# A net that crosses a partition's edge is joined from both files at the
+# partition's pin, which works on whole networks only, so the flat design
+# reads them whole. A level alone reduces its nets as they are read, to the
+# model that the delay calculator makes of them anyway, to save memory. A
+# placement estimate is read whole, because the reduction drops its nets that
+# carry a resistor from a node to itself.
+if {$scope eq "partition"} {
+    read_spef -reduce [input FLAT_PART_SPEF]
+} elseif {$scope eq "top" && !$::env(FLAT_TOP_ESTIMATE)} {
+    read_spef -reduce [input FLAT_TOP_SPEF]
+} else {
+    read_spef [input FLAT_TOP_SPEF]
+    if {$scope eq "flat"} {
+        set part_spef [input FLAT_PART_SPEF]
+        foreach inst $partitions {
+            read_spef -path $inst $part_spef
+            progress "wires of $inst read"
+        }
+    }
+}
+
+# refuse nets without wires
+# Only a driver that reaches no load (an unused input port) may stay unannotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+regexp {Found (\d+) unannotated drivers} $annotation -> missing
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+if {$missing > 1000} {
+    error "flat: $missing drivers have no wires; a parasitics file does not match its netlist"
+}
+if {$partial} {
+    error "flat: $partial drivers have wires to only some of their loads"
+}
+set bare {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads]} {
+        lappend bare $name
+    }
+}
+if {[llength $bare]} {
+    error "flat: [llength $bare] drivers with loads have no wires, [lindex $bare 0] among them"
+}
+progress "wires annotated, $missing unloaded drivers without"
+
+# read the constraints of each mode with the clock trees propagated
+# Each mode gets its scene before its constraints, so that the port budgets
+# count from the mean clock arrival of that mode.
+if {$scope eq "partition"} {
+    set sdc [input FLAT_PART_SDC]
+} else {
+    set sdc [input FLAT_TOP_SDC]
+}
+# The port budget helper records the ports that have a referenced input delay
+# by port alone, and would refuse the next mode's budgets, so its record is
+# cleared before each mode.
+set ::clock_tree_built 1
+foreach mode $modes {
+    set_mode $mode
+    define_scene $mode -mode $mode -liberty $libs
+    set ::env(SIGNOFF_MODE) $mode
+    if {[info exists ::clock_arrival::referenced]} {
+        set ::clock_arrival::referenced {}
+    }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    progress "mode $mode constrained"
+}
+
+# sort the endpoints by level
+set part_cells {}
+if {$scope eq "flat"} {
+    foreach inst $partitions {
+        dict set part_cells "$inst [dict get $orientation $inst]" [get_cells $inst/*]
+    }
+}
+set edge_pins {}
+foreach inst $partitions {
+    foreach pin [get_pins $inst/*] {
+        if {[get_full_name $pin] ne "$inst/core_clk"} {
+            dict lappend edge_pins [dict get $orientation $inst] $pin
+        }
+    }
+}
+if {$scope ne "partition"} {
+    set top_ends [concat [get_cells -filter "ref_name != $block" *] [all_outputs]]
+}
+
+proc worst {mode delay args} {
+    set ends [find_timing_paths -scenes $mode -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
+    set slacks [lmap end $ends {get_property $end slack}]
+    if {![llength $slacks]} {
+        return ""
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
+# time every mode
+set results [open $out/results.tsv w]
+puts $results "scope\tcorner\tmode\tcheck\tclass\tslack\ttns"
+proc record {mode check class slack {tns ""}} {
+    global results scope corner
+    if {$slack ne ""} {
+        set slack [format %.1f $slack]
+    }
+    if {$tns ne ""} {
+        set tns [format %.1f $tns]
+    }
+    puts $results "$scope\t$corner\t$mode\t$check\t$class\t$slack\t$tns"
+    flush $results
+}
+
+foreach mode $modes {
+    foreach check $checks {
+        set delay [dict get {setup max hold min} $check]
+        set prefix $out/${mode}_$check
+
+        # whole design
+        set slack [worst_slack -scene $mode -$delay]
+        set tns [total_negative_slack -scene $mode -$delay]
+        record $mode $check all $slack $tns
+        report_checks -scenes $mode -path_delay $delay -group_path_count 30 -endpoint_path_count 1 \
+            -format end > $prefix.ends.rpt
+        report_checks -scenes $mode -path_delay $delay -group_path_count 1 \
+            -fields {slew capacitance fanout} -digits 1 > $prefix.worst.rpt
+        progress [format "%s %s worst %.1f ps, total %.1f ps" $mode $check $slack $tns]
+
+        # endpoints of each level
+        if {$scope ne "partition"} {
+            record $mode $check top [worst $mode $delay -to $top_ends]
+        }
+        dict for {inst cells} $part_cells {
+            record $mode $check $inst [worst $mode $delay -to $cells]
+        }
+
+        # paths across a partition's edge, by orientation
+        dict for {orient pins} $edge_pins {
+            set slack [worst $mode $delay -through $pins]
+            record $mode $check edge_$orient $slack
+            report_checks -scenes $mode -path_delay $delay -through $pins -group_path_count $path_count \
+                -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1 > $prefix.edge_$orient.rpt
+            if {$slack ne ""} {
+                progress [format "%s %s across the %s edges %.1f ps" $mode $check $orient $slack]
+            }
+        }
+    }
+}
+close $results
+progress "results in $out/results.tsv"
