@@ -18,6 +18,9 @@ layout_at = laypnr -exit -no_splash -threads $(1)
 LAYOUT = $(call layout_at,$(TOOL_THREADS))
 TOP_LAYOUT = $(call layout_at,$(TOP_THREADS))
 
+# stage hooks with the router's own commands
+FLOW_HOOKS := tools/hooks
+
 # simulation, equivalence
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck

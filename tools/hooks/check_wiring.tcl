@@ -1,0 +1,4 @@
+# Wiring check after detailed routing
+
+# count opens, dead ends and rings
+set wiring [check_wiring]
