@@ -7,8 +7,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift bist}} {
-    error "hjp_partition.sdc: unknown mode '$mode', expected func, shift or bist"
+if {$mode ni {func shift bist flow}} {
+    error "hjp_partition.sdc: unknown mode '$mode', expected func, shift, bist or flow"
 }
 
 # core clock
@@ -51,6 +51,10 @@ if {$mode eq "bist"} {
     # Give the macro inputs to the probe and table-load paths.
     set_case_analysis 0 [get_ports bist_en]
 }
+# The layout flow reads the mode flow, which is func with bist_en left free, so that its
+# repairs see the BIST legs into the macros as well as the functional ones. Timing the
+# whole scan_en tree at the functional period would cost far more than it gains, and the
+# shift links are held by the same hold checks in every mode.
 
 # drivers and loads at the ports
 # The neighbours are the top's stations and registers beside the spine edge. Views for the

@@ -23,10 +23,24 @@ proc load_design {{netlist ""} {database ""}} {
     }
 }
 
+# Source a stage's hook from the folder that FLOW_HOOKS names, where it has one.
+# Hooks hold commands of the team's router that plain OpenROAD lacks, so the stages also
+# run without them.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+        return
+    }
+    set file $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $file]} {
+        puts "Hook: $name from $file"
+        uplevel #0 [list source $file]
+    }
+}
+
 # Read the functional constraints and the kit's wire values.
 proc load_constraints {} {
     global kit
-    set ::env(SIGNOFF_MODE) func
+    set ::env(SIGNOFF_MODE) [expr {[info exists ::env(FLOW_SDC_MODE)] ? $::env(FLOW_SDC_MODE) : "flow"}]
     read_sdc $::env(SDC_FILE)
     source $kit(rc_script)
     set_dont_use $kit(dont_use_layout)

@@ -92,12 +92,12 @@ $(eval $(call FLOW_LEVEL,hjp_partition))
 # One level's stages after placement: clock tree, routing, the final design, its GDS and
 # its timing views at each corner.
 FLOW_KLAYOUT ?= klayout
-FLOW_CLOSING_SHARED := flow/closing.tcl scripts/clock_report.tcl
+FLOW_CLOSING_SHARED := flow/closing.tcl scripts/clock_report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 define FLOW_CLOSING_LEVEL
-FLOW_CLOSING_ENV_$(1) = $$(FLOW_ENV_$(1)) CLOCK_REPORT=scripts/clock_report.tcl
+FLOW_CLOSING_ENV_$(1) = $$(FLOW_ENV_$(1)) CLOCK_REPORT=scripts/clock_report.tcl FLOW_HOOKS=$(FLOW_HOOKS)
 
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) layout-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1) layout-$(1)
 
 cts-$(1): place-$(1)
 	@$$(FLOW_STAGE) $$(BUILD_$(1))/cts \
@@ -113,13 +113,22 @@ route-$(1): cts-$(1)
 	    -- $$(FLOW_CLOSING_ENV_$(1)) STAGE_DIR=$$(BUILD_$(1))/route INPUT_DB=$$(BUILD_$(1))/cts/cts.odb \
 	       $$(LAYOUT) flow/route.tcl
 
-final-$(1): route-$(1)
+# The ECO routes again the nets at the route stage's markers.
+eco-$(1): route-$(1)
+	@$$(FLOW_STAGE) $$(BUILD_$(1))/eco \
+	    --in $$(BUILD_$(1))/route/routed.odb $$(BUILD_$(1))/route/reports/drc.rpt $$(FLOW_INPUTS_$(1)) \
+	         $$(FLOW_CLOSING_SHARED) flow/route_eco.tcl \
+	    --out $$(BUILD_$(1))/eco/eco.odb \
+	    -- $$(FLOW_CLOSING_ENV_$(1)) STAGE_DIR=$$(BUILD_$(1))/eco INPUT_DB=$$(BUILD_$(1))/route/routed.odb \
+	       ROUTE_DRC=$$(BUILD_$(1))/route/reports/drc.rpt $$(LAYOUT) flow/route_eco.tcl
+
+final-$(1): eco-$(1)
 	@$$(FLOW_STAGE) $$(BUILD_$(1))/final \
-	    --in $$(BUILD_$(1))/route/routed.odb $$(FLOW_INPUTS_$(1)) $$(FLOW_CLOSING_SHARED) flow/final.tcl \
+	    --in $$(BUILD_$(1))/eco/eco.odb $$(FLOW_INPUTS_$(1)) $$(FLOW_CLOSING_SHARED) flow/final.tcl \
 	    --out $$(BUILD_$(1))/final/final.odb $$(BUILD_$(1))/final/final.def $$(BUILD_$(1))/final/final.v \
 	          $$(BUILD_$(1))/final/$(1).lef $$(BUILD_$(1))/final/gds_inputs.txt \
 	          $$(foreach corner,slow typical fast,$$(BUILD_$(1))/final/$$(corner).spef) \
-	    -- $$(FLOW_CLOSING_ENV_$(1)) STAGE_DIR=$$(BUILD_$(1))/final INPUT_DB=$$(BUILD_$(1))/route/routed.odb \
+	    -- $$(FLOW_CLOSING_ENV_$(1)) STAGE_DIR=$$(BUILD_$(1))/final INPUT_DB=$$(BUILD_$(1))/eco/eco.odb \
 	       $$(LAYOUT) flow/final.tcl
 
 gds-$(1): final-$(1)

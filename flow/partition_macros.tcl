@@ -92,6 +92,15 @@ proc place_macros {core_x0 core_y0 core_x1 core_y1} {
         }
     }
 
+    # thin out the cells at the south mouth of the pool channel
+    # Every pool macro's pins face the channel, and wires into its south end crowd the
+    # mouth, so global placement keeps cells out of it. The blockage is soft, because the
+    # row-end cells beside the macros stand in it.
+    set mouth_x0 [expr {$pool_west_x + $pool_width}]
+    set mouth_y0 [expr {$pool_y0 - $floorplan(pool_mouth_below)}]
+    set mouth_y1 [expr {$pool_y0 + $floorplan(pool_mouth_above)}]
+    create_blockage -region [list $mouth_x0 $mouth_y0 $pool_east_x $mouth_y1] -soft
+
     # place the banks in pairs facing shared channels
     # South banks keep R0, so their address and control pins (top of the pin edge) face
     # the band; north banks are flipped in y for the same reason.

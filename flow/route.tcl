@@ -16,6 +16,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 set global_seconds [expr {[clock seconds] - $start}]
 estimate_parasitics -global_routing
 report_corner_slack $reports/slack_global.rpt
+report_clock_tree core_clk $reports/clock_tree_global.rpt
 
 # repair timing on the global routes
 global_route -start_incremental
@@ -26,11 +27,28 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
+
+# repair hold once more on the updated routes
+# Clock nets that the update moved change the skew between neighbouring scan links, so
+# hold is judged again with the new routes.
+foreach scene [sta::scenes] {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 0} {
+        global_route -start_incremental
+        repair_hold_off_selects $route(hold_margin) $cts(hold_buffer_percent) $reports/select_nets_again.rpt
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        break
+    }
+}
 report_corner_slack $reports/slack_repaired.rpt
 report_bank_paths $reports
 report_checks -path_delay max -scenes slow -group_path_count 50 -format end > $reports/ends_global.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 -fields {capacitance slew fanout} > $reports/worst_global.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 -fields {capacitance slew fanout} > $reports/worst_hold_global.rpt
+
+# keep the globally routed design for analysis, whatever the gate decides
+write_db $stage_dir/global.odb
 
 # route in detail only when timing is nearly met
 # Detailed routing takes most of the stage and keeps what the global routes give, so a
@@ -64,6 +82,11 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $routing(min_l
     -top_routing_layer $routing(max_layer) -verbose 1
 set detailed_seconds [expr {[clock seconds] - $start}]
 
+# repair timing on the extracted wires
+set start [clock seconds]
+run_hook post_detailed_route
+set repair_seconds [expr {[clock seconds] - $start}]
+
 # count the router's markers and the antenna faults
 set markers 0
 if {[file exists $reports/drc.rpt]} {
@@ -76,13 +99,26 @@ if {[file exists $reports/drc.rpt]} {
     close $in
 }
 set antennas [check_antennas -report_file $reports/antenna.rpt]
-set wiring [check_wiring]
+
+# count signal nets with two pins or more and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
+# Opens and dead ends are counted by the router's own check, where its hook is given.
+set wiring "not checked"
+run_hook check_wiring
 report_wire_length -summary > $reports/wire_length.rpt
 set out [open $reports/route.rpt w]
-puts $out "global route $global_seconds s, detailed route $detailed_seconds s"
-puts $out "router markers $markers, antenna faults $antennas, wiring faults $wiring"
+puts $out "global route $global_seconds s, detailed route $detailed_seconds s, routed repair $repair_seconds s"
+puts $out "router markers $markers, antenna faults $antennas, unrouted nets $unrouted, wiring faults $wiring"
 close $out
-puts "Route: $markers router markers, $antennas antenna faults, $wiring wiring faults"
+puts "Route: $markers router markers, $antennas antenna faults, $unrouted unrouted nets, $wiring wiring faults"
 
 report_cells $stage_dir/cells.rpt
 report_utilization $stage_dir/utilization.rpt

@@ -1,0 +1,89 @@
+# Routing ECO on the routed design
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/closing.tcl
+load_corners $::env(INPUT_DB) {slow fast}
+load_tree_constraints
+set reports $stage_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Read the nets of a router marker report.
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set names {}
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {net:\S+} $sources] {
+                dict set names [string range $source 4 end] 1
+            }
+        }
+    }
+    close $in
+
+    set nets {}
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Count the markers of a report.
+proc marker_count {report} {
+    set markers 0
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $in
+    return $markers
+}
+
+# remove the wires at the markers and route them again, round by round
+# The global routes are updated first, so that the new wires get guides of their own.
+set_global_routing_layer_adjustment $routing(min_layer)-$routing(max_layer) $route(layer_adjustment)
+set report $::env(ROUTE_DRC)
+set start [clock seconds]
+set touched 0
+for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
+    set nets [marker_nets $report]
+    incr touched [llength $nets]
+    puts "Route ECO: round $round, [marker_count $report] markers, [llength $nets] nets routed again"
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    set report $reports/drc_$round.rpt
+    detailed_route -output_drc $report -bottom_routing_layer $routing(min_layer) \
+        -top_routing_layer $routing(max_layer) -verbose 1
+    if {[marker_count $report] == 0} break
+}
+file copy -force $report $reports/drc.rpt
+set seconds [expr {[clock seconds] - $start}]
+# count what is left
+set markers [marker_count $reports/drc.rpt]
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+set wiring "not checked"
+run_hook check_wiring
+set out [open $reports/route.rpt w]
+puts $out "route ECO in [expr {min($round, $route(eco_rounds))}] rounds on $touched nets, $seconds s"
+puts $out "router markers $markers, antenna faults $antennas, unrouted nets $unrouted, wiring faults $wiring"
+close $out
+puts "Route ECO: $markers router markers, $antennas antenna faults, $unrouted unrouted nets, $wiring wiring faults"
+
+save_stage eco
