@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=latency",
       "+test=bist",
+      "+test=bist_map",
       "+test=registers",
       "+test=tableload",
       "+test=r1",

@@ -363,9 +363,10 @@ module hjp_top_tb;
 
     // One beat of traffic: survive_percent of rows pass all four
     // partitions, the rest drop at a random partition.
-    function beat_data_t traffic_beat(int survive_percent, bit full_mask, bit tag_beat, output logic [3:0] mask);
+    function beat_data_t traffic_beat(int survive_percent, bit full_mask, bit tag_beat, bit low_rows,
+                                      output logic [3:0] mask);
       row_t rows [4];
-      mask = full_mask ? 4'b1111 : 4'($urandom_range(15, 1));
+      mask = low_rows ? 4'($urandom_range(3, 1)) : full_mask ? 4'b1111 : 4'($urandom_range(15, 1));
       for (int r = 0; r < 4; r++)
         rows[r] = make_row($urandom_range(99) < survive_percent ? -1 : $urandom_range(3));
       return make_beat(rows, mask, tag_beat);
@@ -643,6 +644,7 @@ module hjp_top_tb;
   bit  traffic_full    = 1'b1;
   int  traffic_depth   = 12;
   bit  traffic_tag     = 1'b0;
+  bit  traffic_low     = 1'b0;
 
   always @(posedge core_clk) begin
     if (traffic_stop)
@@ -650,7 +652,7 @@ module hjp_top_tb;
     while (traffic_left > 0 && u_source.queued() < traffic_depth) begin
       beat_data_t data;
       logic [3:0] mask;
-      data = stimulus.traffic_beat(traffic_survive, traffic_full, traffic_tag, mask);
+      data = stimulus.traffic_beat(traffic_survive, traffic_full, traffic_tag, traffic_low, mask);
       u_source.push(data, mask);
       traffic_left--;
     end
@@ -734,6 +736,25 @@ module hjp_top_tb;
       releases_not_judged++;
   end
 
+  // The same outputs fall with core_rst_n itself, before any clock edge.
+  int falls_judged = 0;
+  int falls_with_output = 0;
+
+  always @(negedge core_rst_n) begin
+    bit any_high;
+    if (armed) begin
+      any_high = tl_ready === 1'b1 || rin_credit === 1'b1 || rout_valid === 1'b1 || rout_link_up === 1'b1;
+      #0.01;
+      falls_judged++;
+      if (any_high)
+        falls_with_output++;
+      if (tl_ready !== 1'b0 || rin_credit !== 1'b0 || rout_valid !== 1'b0 || rout_mask !== 4'b0000
+          || rout_link_up !== 1'b0)
+        error($sformatf("tl_ready %b rin_credit %b rout_valid %b rout_mask %b rout_link_up %b 10 ps after core_rst_n fell, expected 0",
+                        tl_ready, rin_credit, rout_valid, rout_mask, rout_link_up));
+    end
+  end
+
   always @(posedge core_clk) begin
     longint since;
     if (core_rst_n !== 1'b1) begin
@@ -743,17 +764,17 @@ module hjp_top_tb;
       if (reset_edges == 2)
         on_core_reset();
 
-      // tl_ready and rin_credit low once the first edge in reset has passed
-      if (armed && reset_edges >= 2 && !reset_ports_reported) begin
-        if (tl_ready !== 1'b0 || rin_credit !== 1'b0) begin
-          error($sformatf("tl_ready %b rin_credit %b at rising edge %0d of core reset, expected 0 from edge 2",
-                          tl_ready, rin_credit, reset_edges));
+      // Port outputs low at every edge of a core reset. At power-on the
+      // first edge is where the reset acts, so it is not judged.
+      if (armed && !reset_ports_reported) begin
+        if (tl_ready !== 1'b0 || rin_credit !== 1'b0 || rout_valid !== 1'b0 || rout_mask !== 4'b0000
+            || rout_link_up !== 1'b0) begin
+          error($sformatf("tl_ready %b rin_credit %b rout_valid %b rout_mask %b rout_link_up %b at rising edge %0d of core reset, expected 0",
+                          tl_ready, rin_credit, rout_valid, rout_mask, rout_link_up, reset_edges));
           reset_ports_reported = 1'b1;
         end
       end
       if (armed && reset_edges >= 3) begin
-        if (rout_link_up !== 1'b0)
-          error("rout_link_up high during core reset");
         if (bist_done !== 1'b0)
           error("bist_done high during core reset");
       end
@@ -1129,6 +1150,18 @@ module hjp_top_tb;
     end
   endtask
 
+  // Rank of a bank's keys by their low 20 hash bits. Keys whose low bits are
+  // all ones carry into the bucket on any error of the multiplier's sum, as
+  // all zeros do on a borrow, so banks take both kinds and some between.
+  // Bank 0 keeps the low ranks, where the top rank would give the null key.
+  function automatic int key_rank(int bank);
+    case (bank % 3)
+      0:       return 0;
+      1:       return 'hFFFFE;
+      default: return $urandom_range('hFFFFD);
+    endcase
+  endfunction
+
   // Load each partition with its own keys: buckets_per_bank buckets in every bank.
   task automatic load_tables(input int buckets_per_bank, input bit broadcast = 1'b0, input int gap_max = 1);
     word_t words [$];
@@ -1136,7 +1169,7 @@ module hjp_top_tb;
     for (int p = 0; p < (broadcast ? 1 : 4); p++) begin
       for (int bank = 0; bank < 16; bank++) begin
         first = $urandom_range(255);
-        stimulus.write_frame(words, broadcast ? 4 : p, bank, first, buckets_per_bank, p);
+        stimulus.write_frame(words, broadcast ? 4 : p, bank, first, buckets_per_bank, p, key_rank(bank));
         send_frame(words, gap_max);
         if (u_tl.aborted)
           return;
@@ -1267,7 +1300,22 @@ module hjp_top_tb;
     if (rate < RATE_GOAL)
       error($sformatf("throughput %0.3f rows per lane per cycle, goal %0.2f", rate, RATE_GOAL));
     drain("workload");
+    if (scoreboard.max_latency > 4 * (shadow_age[0] + PARK_MARGIN) + LATENCY_GOAL)
+      error($sformatf("a row took %0d cycles, more than a parked wait of AGE_LIMIT + %0d in every partition",
+                      scoreboard.max_latency, PARK_MARGIN));
+    else
+      note($sformatf("longest row latency %0d cycles", scoreboard.max_latency));
     check_idle("workload");
+
+    // Beats of one or two rows, flushed at once, follow each other closely
+    // through every partition.
+    for (int p = 0; p < 4; p++)
+      cfg_write(p, FLUSH_OFFSET, 32'd0);
+    traffic_low = 1'b1;
+    send_traffic(400, 100, 1'b0, 16);
+    traffic_low = 1'b0;
+    drain("partial beats at full rate");
+    check_idle("partial beats");
   endtask
 
   // Plan of a beat with bank conflicts for the latency run, and the extra
@@ -1513,6 +1561,67 @@ module hjp_top_tb;
     check_idle("bist");
   endtask
 
+  // Instance of macro k, numbered as in BIST_STATUS
+  function automatic string macro_path(int k);
+    int p;
+    int m;
+    p = k / 22;
+    m = k % 22;
+    if (m < 16)
+      return $sformatf("u_part%0d.g_bank[%0d].u_bank.u_sram.u_macro", p, m);
+    return $sformatf("u_part%0d.u_pool.g_macro[%0d].u_sram.u_macro", p, m - 16);
+  endfunction
+
+  // Stuck bit at a random word and bit of macro k
+  function automatic void stick_macro(int slot, int k);
+    bit pool_macro;
+    pool_macro = k % 22 >= 16;
+    set_fault(slot, macro_path(k), pool_macro ? $urandom_range(63) : $urandom_range(255),
+              pool_macro ? $urandom_range(255) : $urandom_range(127), 1'($urandom()));
+  endfunction
+
+  // bist_map: one failing macro at a time over all 88, then pairs and triples
+  task automatic run_bist_map();
+    int cycles;
+    int order [88];
+    logic [87:0] map;
+    watchdog_cycles = 320000;
+    power_on(1'b1);
+    foreach (order[k])
+      order[k] = k;
+    order.shuffle();
+    foreach (order[i]) begin
+      clear_faults();
+      stick_macro(0, order[i]);
+      map = '0;
+      map[order[i]] = 1'b1;
+      bist_run(1'(i % 2), 1'b1, order[i], map, 1'b0, cycles);
+      if (i % 22 == 21)
+        note($sformatf("bist_map: %0d single faults checked", i + 1));
+    end
+
+    // the lowest of several failing macros, in one partition and across them
+    for (int i = 0; i < 10; i++) begin
+      int count;
+      int lowest;
+      clear_faults();
+      map = '0;
+      count = 2 + i % 2;
+      lowest = 88;
+      for (int slot = 0; slot < count; slot++) begin
+        int k;
+        k = i < 5 ? 22 * (i % 4) + $urandom_range(21) : $urandom_range(87);
+        stick_macro(slot, k);
+        map[k] = 1'b1;
+        lowest = k < lowest ? k : lowest;
+      end
+      bist_run(1'(i % 2), 1'b1, lowest, map, 1'b0, cycles);
+    end
+    clear_faults();
+    bist_run(1'b0, 1'b0, 127, '0, 1'b0, cycles);
+    note("bist_map: faults removed, map clear");
+  endtask
+
   // registers: reset values, masks, strobes, errors, configuration in traffic
   task automatic run_registers();
     logic [31:0] value;
@@ -1635,12 +1744,26 @@ module hjp_top_tb;
     send_traffic(150, 60, 1'b0);
     drain("permuted settings");
 
+    // A multiplier whose triple is all ones sets every bit that the partial
+    // products can reach.
+    for (int p = 0; p < 4; p++)
+      cfg_write(p, HASH_MULT_OFFSET, 32'h5555_5555);
+    load_tables(6);
+    send_traffic(150, 60, 1'b0);
+    drain("multiplier 55555555");
+
     // a small AGE_LIMIT and the shortest and longest flush
-    cfg_write(1, AGE_LIMIT_OFFSET, 32'd3);
-    cfg_write(2, FLUSH_OFFSET, 32'd0);
+    for (int p = 0; p < 4; p++)
+      cfg_write(p, AGE_LIMIT_OFFSET, 32'(3 + p));
+    for (int p = 0; p < 3; p++)
+      cfg_write(p, FLUSH_OFFSET, 32'd0);
     cfg_write(3, FLUSH_OFFSET, 32'd255);
     send_traffic(150, 50, 1'b0);
+    send_traffic(300, 95, 1'b0);
     drain("short AGE_LIMIT, flush 0 and 255");
+    for (int p = 0; p < 4; p++)
+      if (p != 1)
+        cfg_write(p, AGE_LIMIT_OFFSET, 32'd256);
 
     // settings changed during traffic; partition 0 sees input beats whole
     cfg_during_traffic(0, SLOT_SEL_OFFSET, 32'((stimulus.slot_sel(0) + 2) % 4));
@@ -1782,6 +1905,7 @@ module hjp_top_tb;
     end
     drain("after clear of all");
 
+    clear_during_traffic(1);
     run_backed_up_load();
     check_idle("tableload");
   endtask
@@ -1813,6 +1937,26 @@ module hjp_top_tb;
     drain("load during traffic");
     note($sformatf("%0d beats taken after the guard edge", u_source.beats_sent - sent_before));
     stimulus.rebuild_pools();
+  endtask
+
+  // Clear one partition while beats flow through it. Beats taken before the
+  // guard edge may probe either table, later ones find it empty.
+  task automatic clear_during_traffic(input int p);
+    word_t words [$];
+    load_tables(4);
+    words.push_back(ref_make_header(1, p, 0, 0, 0));
+    note($sformatf("partition %0d cleared during traffic", p));
+    send_traffic(20, 90, 1'b1, 12);
+    send_traffic(400, 90, 1'b1, 420);
+    repeat (40) @(posedge core_clk);
+    stimulus.apply_frame(words);
+    stimulus.rescore_open_rows(1'b0, 1'b0, now());
+    send_frame(words, 0);
+    wait_load_guard();
+    stimulus.rescore_open_rows(1'b1, 1'b1, now());
+    if (u_source.queued() == 0)
+      error("bench: traffic ended before the guard edge of the clear");
+    drain("clear during traffic");
   endtask
 
   // A write right behind a clear of the same target: beats taken exactly
@@ -2256,6 +2400,24 @@ module hjp_top_tb;
     check_idle("after reset in traffic");
     probe_rout_credits("after reset in traffic");
 
+    // reset in the cycle after a beat left at rout_, which must fall at once
+    fork
+      send_traffic(200, 100, 1'b1, 16);
+    join_none
+    do
+      @(negedge core_clk);
+    while (rout_valid !== 1'b1);
+    note("core reset with a beat on rout_valid");
+    traffic_stop = 1'b1;
+    u_core_clock.rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    @(negedge core_clk);
+    u_core_clock.rst_n = 1'b1;
+    wait (traffic_left == 0);
+    traffic_stop = 1'b0;
+    u_source.clear();
+    wait_ready("after reset with rout_valid high");
+
     // reset during the clear, then during the credit announcement
     core_reset();
     repeat (120) @(posedge core_clk);
@@ -2292,6 +2454,7 @@ module hjp_top_tb;
       "workload":       run_workload();
       "latency":        run_latency();
       "bist":           run_bist();
+      "bist_map":       run_bist_map();
       "registers":      run_registers();
       "tableload":      run_tableload();
       "r1":             run_r1();
@@ -2305,6 +2468,9 @@ module hjp_top_tb;
     scoreboard.summary();
     note($sformatf("%0d core resets (%0d released with an APB access open), %0d beats sent, %0d beats received",
                    core_resets, releases_not_judged, u_source.beats_sent, u_sink.beats_total));
+    if (falls_judged > 0)
+      note($sformatf("port outputs judged at %0d falls of core_rst_n, %0d of them with an output high",
+                     falls_judged, falls_with_output));
     bench_finish();
   end
 
