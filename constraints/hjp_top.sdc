@@ -1,11 +1,14 @@
 # hjp_top constraints
 
 # Mode from the environment, func by default
+# The layout flow runs in mode flow at the core period, with scan_en,
+# test_mode and bist_en free, so that its repairs see the paths of all three
+# modes at once, the shift paths' hold among them.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift bist}} {
+if {$mode ni {func shift bist flow}} {
     error "hjp_top.sdc: unknown mode $mode"
 }
 
@@ -42,7 +45,7 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports bist_en]
-} else {
+} elseif {$mode ne "flow"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis [expr {$mode eq "bist" ? 1 : 0}] [get_ports bist_en]
@@ -132,6 +135,13 @@ set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 
+# In the flow scan_en and test_mode are free but only ever switch for shift,
+# so their paths are bounded by the shift period less the tester's 2 ns
+# instead of the core period. Their hold checks stay.
+if {$mode eq "flow"} {
+    set_max_delay 8000 -from [get_ports {scan_en test_mode}]
+}
+
 # Outside shift the scan pins carry no data, and their paths cross the die
 # from the chains' ends to the south-west corner. Bound them by the shift
 # period instead of the core period; their hold checks stay.
@@ -152,6 +162,13 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
     set_input_delay {*}$apb_outside -max 2000 -add_delay [get_ports {core_rst_n apb_presetn}]
     set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports {core_rst_n apb_presetn}]
+} elseif {$mode eq "flow"} {
+    # The flow repairs the resets' hold and removal as shift times them,
+    # and keeps the other modes' bound on their late paths.
+    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports {core_rst_n apb_presetn}]
+    set_max_delay -ignore_clock_latency 2000 -from [get_ports {core_rst_n apb_presetn}] \
+        -to [get_pins {*_rst_sync.*/RESETN}]
 } else {
     set reset_ports [get_ports {core_rst_n apb_presetn}]
     set reset_syncs [get_pins {*_rst_sync.*/RESETN}]

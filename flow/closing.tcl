@@ -151,3 +151,17 @@ proc report_bank_paths {reports} {
     set results [get_cells -quiet $place(result_registers)]
     report_checks -path_delay max -scenes slow -from $banks -to $results -digits 1 -fields $fields > $reports/read_to_compare.rpt
 }
+
+# Source a stage's hook from the folder that FLOW_HOOKS names, where it has one.
+# Hooks hold commands of the team's router that plain OpenROAD lacks, so the stages also
+# run without them.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+        return
+    }
+    set file $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $file]} {
+        puts "Hook: $name from $file"
+        uplevel #0 [list source $file]
+    }
+}

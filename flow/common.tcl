@@ -23,20 +23,6 @@ proc load_design {{netlist ""} {database ""}} {
     }
 }
 
-# Source a stage's hook from the folder that FLOW_HOOKS names, where it has one.
-# Hooks hold commands of the team's router that plain OpenROAD lacks, so the stages also
-# run without them.
-proc run_hook {name} {
-    if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
-        return
-    }
-    set file $::env(FLOW_HOOKS)/$name.tcl
-    if {[file exists $file]} {
-        puts "Hook: $name from $file"
-        uplevel #0 [list source $file]
-    }
-}
-
 # Read the functional constraints and the kit's wire values.
 proc load_constraints {} {
     global kit

@@ -21,9 +21,9 @@ sdc = ["constraints/hjp_top.sdc"]
 
 [[macro]]
 name = "hjp_partition"
-lef = "build/hjp_partition/views/hjp_partition.lef"
+lef = "build/hjp_partition/final/hjp_partition.lef"
 gds = "build/hjp_partition/final/final.gds"
-lib = { slow = "build/hjp_partition/views/hjp_partition_slow.lib", typical = "build/hjp_partition/views/hjp_partition_typical.lib", fast = "build/hjp_partition/views/hjp_partition_fast.lib" }
+lib = { slow = "build/hjp_partition/views/hjp_partition_ss.lib", typical = "build/hjp_partition/views/hjp_partition_tt.lib", fast = "build/hjp_partition/views/hjp_partition_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 set corner $::env(CORNER)
-set tag [dict get {slow SS typical TT fast FF} $corner]
+set tag [dict get {slow ss typical tt fast ff} $corner]
 set views_dir $::env(VIEWS_DIR)
 set stage_dir $::env(STAGE_DIR)
 

@@ -28,6 +28,26 @@ proc load_design {{netlist ""} {database ""}} {
     }
 }
 
+# Read the kit's views and the partition's at each named corner, then the
+# database. The partition's Liberty files come by corner name.
+proc load_top_corners {database corners} {
+    global kit
+    define_corners {*}$corners
+    read_lef $kit(tech_lef)
+    foreach lef $kit(cell_lefs) {
+        read_lef $lef
+    }
+    read_lef $::env(PART_LEF)
+    set part_libs [dict create slow $::env(PART_LIB) typical $::env(PART_LIB_TYPICAL) fast $::env(PART_LIB_FAST)]
+    foreach corner $corners {
+        foreach lib $kit(libs,$corner) {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner [dict get $part_libs $corner]
+    }
+    read_db $database
+}
+
 # Read the functional constraints and the wire values.
 proc load_constraints {} {
     global kit grid
@@ -116,4 +136,104 @@ proc report_utilization {file} {
         puts $out $text
     }
     close $out
+}
+
+# Clock insertion delay of the partition at its clock pin, from its Liberty
+# view: the mean of min_clock_tree_path and max_clock_tree_path for a rising
+# edge, interpolated at the pin's slew in ps.
+proc partition_insertion {lib pin slew} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set open {\x7b}
+    set close {\x7d}
+    if {![regexp -indices "pin *\\(\"?$pin\"?\\) *$open" $text found]} {
+        error "no pin $pin in $lib"
+    }
+    set pin_text [string range $text [lindex $found 1] end]
+    set delays {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern "timing_type *: *$kind;\\s*cell_rise *\\((\\w+)\\) *$open\\s*values *\\(\"(\[^\"\]+)\""
+        if {![regexp $pattern $pin_text -> template values]} {
+            error "no $kind on $pin in $lib"
+        }
+        set pattern "lu_table_template *\\($template\\) *$open\[^$close\]*index_1 *\\(\"(\[^\"\]+)\""
+        if {![regexp $pattern $text -> index]} {
+            error "no template $template in $lib"
+        }
+        lappend delays [interpolate [split $index ,] [split $values ,] $slew]
+    }
+    expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}
+}
+
+# Linear interpolation in a table of one index, held at its ends.
+proc interpolate {index values at} {
+    if {$at <= [lindex $index 0]} {
+        return [lindex $values 0]
+    }
+    for {set i 1} {$i < [llength $index]} {incr i} {
+        set x1 [lindex $index $i]
+        if {$at <= $x1} {
+            set x0 [lindex $index [expr {$i - 1}]]
+            set y0 [lindex $values [expr {$i - 1}]]
+            set y1 [lindex $values $i]
+            return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+        }
+    }
+    return [lindex $values end]
+}
+
+# Count cells by kind and threshold flavour, and write the counts.
+proc report_cells {file} {
+    set counts [dict create cells 0 registers 0 clock 0 hold 0 taps 0 fill 0 partitions 0 L 0 R 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            dict incr counts partitions
+            continue
+        }
+        switch -- [$master getType] {
+            CORE_WELLTAP - ENDCAP {
+                dict incr counts taps
+                continue
+            }
+            CORE_SPACER {
+                dict incr counts fill
+                continue
+            }
+        }
+        if {[string match DECAP* $name] || [string match FILLER* $name]} {
+            dict incr counts fill
+            continue
+        }
+        dict incr counts cells
+        if {[$master isSequential] && ![string match ICG* $name]} {
+            dict incr counts registers
+        }
+        if {[string match HB* $name]} {
+            dict incr counts hold
+        }
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            dict incr counts clock
+        }
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
+            dict incr counts $flavour
+        }
+    }
+    set total [dict get $counts cells]
+    set out [open $file w]
+    puts $out [format "cells %d, registers %d, clock tree cells %d, hold cells (HB) %d" $total \
+        [dict get $counts registers] [dict get $counts clock] [dict get $counts hold]]
+    puts $out [format "partitions %d, taps %d, fill and decap %d" [dict get $counts partitions] \
+        [dict get $counts taps] [dict get $counts fill]]
+    foreach {flavour label} {L LVT R RVT SL SLVT} {
+        set count [dict get $counts $flavour]
+        puts $out [format "%-5s %7d %5.1f%%" $label $count [expr {100.0 * $count / max($total, 1)}]]
+    }
+    close $out
+    set in [open $file]
+    puts [string trim [read $in]]
+    close $in
 }

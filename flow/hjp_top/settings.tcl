@@ -30,10 +30,12 @@ set floorplan(corridor_min) 15.0
 
 # pins
 # Spans are in um along their edge. The north span is centred on the spine,
-# the south span begins east of the keep-out.
+# the south span begins east of the keep-out. The north pins stay above the
+# spine, because the 10 um strip above the partitions has too few horizontal
+# tracks to bring 1,673 row and table-load wires in from the sides.
 set pins(hor_layers) {M4 M6}
 set pins(ver_layers) {M5 M7}
-set pins(north_span) 180.0
+set pins(north_span) 88.0
 set pins(south_gap) 5.0
 set pins(south_span) 85.0
 set pins(west_span) 70.0
@@ -134,6 +136,7 @@ set grid(m9_resistance) 8.9e-3
 # routing
 set routing(min_layer) M2
 set routing(max_layer) M7
+set routing(clock_min_layer) M4
 
 # scan
 # The partitions take ports 0 to 71, 18 chains each, the top's eleven
@@ -151,3 +154,50 @@ set place(density) 0.60
 set place(repair_slew_margin) 10
 set place(repair_cap_margin) 10
 set place(setup_margin) 20
+
+# clock tree
+set cts(max_skew) 25
+set cts(cluster_size) 32
+set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts(ndr) none
+set cts(wire_layer) M5
+set cts(partition_clock_pin) core_clk
+
+# partition clock pins
+# The partitions' registers are held within the tolerance of the top's
+# registers at the slow corner, with at most this many buffers at each pin.
+set cts(partition_tolerance) 8
+set cts(partition_buffers_max) 3
+set cts(partition_delay_cells) {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R}
+
+# repair after the tree
+# The row and table-load inputs take most of the hold padding, because their
+# budgets count from the registers' mean arrival and the derates on the long
+# tree open about 65 ps of hold at FF there. Hold repair may also use the
+# LVT delay cells that placement bars.
+set cts(setup_margin) 10
+set cts(hold_margin) 5
+set cts(hold_buffer_percent) 40
+set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set cts(select_master) ""
+set cts(select_pins) ""
+
+# routing
+# Detailed routing runs only with no overflow and when the timing on the
+# global routes is within the gates. The setup gate allows for the row and
+# table-load inputs, whose hold padding and the derates on the long tree
+# leave them a few tens of ps short on the global routes.
+set route(layer_adjustment) 0.10
+set route(setup_margin) 5
+set route(hold_margin) 5
+set route(setup_gate) -45
+set route(hold_gate) -5
+set route(marker_reach) 3.0
+set route(repair_slew_margin) 10
+set route(repair_cap_margin) 10
+set route(port_buffer) BUFx4_ASAP7_75t_R
+
+# final design
+# The kit's SRAMs have no layout, so their cells inside the partition's GDS
+# stay empty in the merge.
+set final(gds_empty_cells) {fakeram.*}

@@ -19,20 +19,34 @@ TOP_RTL = rtl/common/hjp_pkg.sv rtl/common/hjp_clock_gate.sv \
     $(shell sed -e 's/\#.*//' -e 's://.*::' -e '/^[[:space:]]*$$/d' $(TOP_RTL_LIST) 2>/dev/null)
 
 # The partition's views, by path
-# They are written from the partition's placed database. Another folder with
-# hjp_partition.lef and hjp_partition_SS.lib, _TT.lib and _FF.lib may be
-# named on the command line instead (TOP_PART_VIEWS=folder).
-TOP_PART_DB ?= build/hjp_partition/place/placed.odb
-TOP_PART_VIEWS ?= $(TOP_BUILD)/partition
-TOP_PART_LEF = $(TOP_PART_VIEWS)/hjp_partition.lef
-TOP_PART_LIB = $(TOP_PART_VIEWS)/hjp_partition_SS.lib
-TOP_PART = $(TOP_PART_LEF) $(TOP_PART_LIB)
-ifeq ($(TOP_PART_VIEWS),$(TOP_BUILD)/partition)
+# By default they are the routed partition's: its abstract and GDS from the final stage
+# and one Liberty view a corner. TOP_PART_BUILD names another partition build folder of
+# the same layout, and TOP_PART_EARLY=1 takes views written from the placed partition
+# instead, for early work on the top.
+TOP_PART_BUILD ?= build/hjp_partition
+TOP_PART_DB ?= $(TOP_PART_BUILD)/place/placed.odb
+ifeq ($(TOP_PART_EARLY),1)
+TOP_PART_LEF = $(TOP_BUILD)/partition/hjp_partition.lef
+TOP_PART_LIB_DIR = $(TOP_BUILD)/partition
+TOP_PART_GDS =
 TOP_VIEWS_TARGET := abstract-hjp_top
+else
+TOP_PART_LEF = $(TOP_PART_BUILD)/final/hjp_partition.lef
+TOP_PART_LIB_DIR = $(TOP_PART_BUILD)/views
+TOP_PART_GDS = $(TOP_PART_BUILD)/final/final.gds
+ifeq ($(TOP_PART_BUILD),build/hjp_partition)
+TOP_VIEWS_TARGET := gds-hjp_partition views-hjp_partition
 endif
+endif
+TOP_PART_LIB = $(TOP_PART_LIB_DIR)/hjp_partition_ss.lib
+TOP_PART_LIB_TYPICAL = $(TOP_PART_LIB_DIR)/hjp_partition_tt.lib
+TOP_PART_LIB_FAST = $(TOP_PART_LIB_DIR)/hjp_partition_ff.lib
+TOP_PART = $(TOP_PART_LEF) $(TOP_PART_LIB)
+TOP_PART_CORNERS = $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_PART_LIB_TYPICAL) $(TOP_PART_LIB_FAST)
 
 TOP_ENV = env DESIGN=hjp_top FLOW_DIR=flow SDC_FILE=$(TOP_SDC) PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB) \
-    AREAS_FILE=$(TOP_BUILD)/floorplan/areas.txt
+    PART_LIB_TYPICAL=$(TOP_PART_LIB_TYPICAL) PART_LIB_FAST=$(TOP_PART_LIB_FAST) PART_GDS=$(TOP_PART_GDS) \
+    AREAS_FILE=$(TOP_BUILD)/floorplan/areas.txt CLOCK_REPORT=scripts/clock_report.tcl FLOW_HOOKS=$(FLOW_HOOKS)
 
 .PHONY: abstract-hjp_top synth-hjp_top floorplan-hjp_top swap-hjp_top grid-hjp_top stitch-hjp_top place-hjp_top \
     check-floorplan-hjp_top check-floorplan-bad-hjp_top
@@ -108,3 +122,49 @@ check-floorplan-bad-hjp_top: place-hjp_top
 	    for item in $$(python3 tests/cases/floorplan_top_bad.py --items); do \
 	        grep -q "^FAIL $$item:" $(TOP_BUILD)/place/check_floorplan_top_bad.log || { echo "the top floorplan check missed $$item"; exit 1; }; \
 	    done; echo "the top floorplan check failed the bad design, as it must"
+
+# Stages after placement: clock tree, routing, the final design and its GDS
+TOP_CLOSING = $(TOP_COMMON) $(TOP_PART_CORNERS) flow/closing.tcl scripts/clock_report.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+.PHONY: cts-hjp_top route-hjp_top final-hjp_top gds-hjp_top check-keepout-hjp_top layout-hjp_top picture-hjp_top
+
+cts-hjp_top: place-hjp_top
+	@$(TOP_STAGE) $(TOP_BUILD)/cts \
+	    --in $(TOP_BUILD)/place/placed.odb $(TOP_CLOSING) $(TOP_FLOW)/cts.tcl \
+	    --out $(TOP_BUILD)/cts/cts.odb \
+	    -- $(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/cts INPUT_DB=$(TOP_BUILD)/place/placed.odb \
+	       $(TOP_LAYOUT) $(TOP_FLOW)/cts.tcl
+
+route-hjp_top: cts-hjp_top
+	@$(TOP_STAGE) $(TOP_BUILD)/route \
+	    --in $(TOP_BUILD)/cts/cts.odb $(TOP_CLOSING) $(TOP_FLOW)/route.tcl \
+	    --out $(TOP_BUILD)/route/routed.odb $(TOP_BUILD)/route/routed.def \
+	    -- $(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/route INPUT_DB=$(TOP_BUILD)/cts/cts.odb \
+	       $(TOP_LAYOUT) $(TOP_FLOW)/route.tcl
+
+final-hjp_top: route-hjp_top
+	@$(TOP_STAGE) $(TOP_BUILD)/final \
+	    --in $(TOP_BUILD)/route/routed.odb $(TOP_CLOSING) $(TOP_PART_GDS) $(TOP_FLOW)/final.tcl \
+	    --out $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.v \
+	          $(TOP_BUILD)/final/gds_inputs.txt $(foreach corner,slow typical fast,$(TOP_BUILD)/final/$(corner).spef) \
+	    -- $(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/final INPUT_DB=$(TOP_BUILD)/route/routed.odb \
+	       $(TOP_LAYOUT) $(TOP_FLOW)/final.tcl
+
+gds-hjp_top: final-hjp_top
+	@$(TOP_STAGE) $(TOP_BUILD)/gds \
+	    --in $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/gds_inputs.txt $(TOP_PART_GDS) flow/gds.py \
+	    --out $(TOP_BUILD)/final/final.gds \
+	    -- $(FLOW_KLAYOUT) -zz -r flow/gds.py -rd top=hjp_top -rd def=$(TOP_BUILD)/final/final.def \
+	       -rd inputs=$(TOP_BUILD)/final/gds_inputs.txt -rd out=$(TOP_BUILD)/final/final.gds
+
+# Hold the routed top's keep-out free of cells and of wires on the blocked layers
+check-keepout-hjp_top: final-hjp_top
+	python3 $(TOP_FLOW)/keepout.py --def $(TOP_BUILD)/final/final.def --areas $(TOP_BUILD)/floorplan/areas.txt \
+	    --layers M1,M2,M3,M4,M5,M6,M7 --report $(TOP_BUILD)/final/reports/keepout.rpt
+
+layout-hjp_top: gds-hjp_top check-keepout-hjp_top
+
+picture-hjp_top: final-hjp_top
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=flow PART_LEF=$(TOP_PART_LEF) DEF=$(TOP_BUILD)/final/final.def \
+	    IMAGE=doc/images/hjp_top_routed.png RESOLUTION=0.8 $(FLOW_OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl

@@ -1,0 +1,239 @@
+# Top routing
+
+source [file join [file dirname [info script]] common.tcl]
+source $::env(FLOW_DIR)/closing.tcl
+source $::env(CLOCK_REPORT)
+load_top_corners $::env(INPUT_DB) {slow fast}
+set ::env(SIGNOFF_MODE) flow
+load_tree_constraints
+set reports $stage_dir/reports
+file mkdir $reports
+
+# route globally
+# An overflow stops the stage here, since the router is given no leave to
+# accept one.
+set_global_routing_layer_adjustment $routing(min_layer)-$routing(max_layer) $route(layer_adjustment)
+set start [clock seconds]
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+set global_seconds [expr {[clock seconds] - $start}]
+estimate_parasitics -global_routing
+report_corner_slack $reports/slack_global.rpt
+
+# repair timing on the global routes
+global_route -start_incremental
+repair_design -slew_margin $route(repair_slew_margin) -cap_margin $route(repair_cap_margin)
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_hold_off_selects $route(hold_margin) $cts(hold_buffer_percent) $reports/select_nets.rpt
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# route globally again from scratch
+# The incremental routes leave the repair's new cells crowded at the
+# partitions' pin edges, so the whole design is routed once more.
+global_route -verbose
+estimate_parasitics -global_routing
+
+# buffer the ports that still meet logic, and repair slew and load again
+# Every switching port needs a buffer of its own between it and the logic,
+# and repair leaves a short port net as it is. The new routes also take some
+# long nets on detours, so their limits are repaired once more.
+global_route -start_incremental
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set bare 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {$logic} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $route(port_buffer) \
+            -buffer_name port_buffer -net_name port_net
+        incr bare
+    }
+}
+puts "Route: $bare ports buffered"
+repair_design -slew_margin $route(repair_slew_margin) -cap_margin $route(repair_cap_margin)
+detailed_placement
+file delete $reports/congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Count the edges whose usage exceeds their capacity in a congestion report.
+# The router writes the report only where some edge is full, and it also
+# lists edges that are just full.
+proc overflow_in {file} {
+    set edges 0
+    set tracks 0
+    if {[file exists $file]} {
+        set in [open $file]
+        foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $in]] {
+            if {$usage > $capacity} {
+                incr edges
+                incr tracks [expr {$usage - $capacity}]
+            }
+        }
+        close $in
+    }
+    list $edges $tracks
+}
+
+# route the whole design once more where the repair left an overflow
+# The incremental routes print no congestion table, so an edge over its
+# capacity in their report sends the design through a whole global route,
+# which stops the stage if it ends with congestion. Its report can still
+# list a few edges one track over, which its own table rounds away.
+lassign [overflow_in $reports/congestion_repaired.rpt] overflow_edges overflow_tracks
+if {$overflow_edges} {
+    puts "Route: $overflow_tracks tracks over on $overflow_edges gcell edges after repair, routing again"
+    file delete $reports/congestion_repaired.rpt
+    global_route -congestion_report_file $reports/congestion_repaired.rpt -verbose
+    lassign [overflow_in $reports/congestion_repaired.rpt] overflow_edges overflow_tracks
+}
+puts "Route: the congestion report lists $overflow_tracks tracks over on $overflow_edges gcell edges"
+estimate_parasitics -global_routing
+report_corner_slack $reports/slack_repaired.rpt
+report_clock_tree core_clk $reports/clock_tree_global.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 > $reports/ends_global.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 -fields {capacitance slew fanout} > $reports/worst_global.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 -fields {capacitance slew fanout} > $reports/worst_hold_global.rpt
+
+# route in detail only when timing is nearly met
+foreach scene [sta::scenes] {
+    foreach side {max min} gate [list $route(setup_gate) $route(hold_gate)] {
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        if {$wns < $gate} {
+            error [format "route: %s slack %.1f ps at %s on the global routes, under the gate of %.1f ps" \
+                [expr {$side eq "max" ? "setup" : "hold"}] $wns [$scene name] $gate]
+        }
+    }
+}
+
+# fill the rows ahead of detailed routing
+# Each threshold flavour has its own implant, so a gap takes fill of its
+# neighbours' flavour.
+set fill_cells {}
+foreach cell $kit(fill_cells) {
+    foreach vt $kit(vts) {
+        lappend fill_cells [regsub {_R$} $cell _$vt]
+    }
+}
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+# Count the markers in the router's report.
+proc router_markers {file} {
+    set markers 0
+    if {[file exists $file]} {
+        set in [open $file]
+        foreach line [split [read $in] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $in
+    }
+    return $markers
+}
+
+# Take out the wires of the nets at each marker, of the nets of the cells
+# around it and of the nets whose wires pass there, which hold the tracks
+# that a new route would need.
+proc clear_markers {file reach} {
+    set block [ord::get_db_block]
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set nets {}
+    foreach name [regexp -all -inline {net:\S+} $text] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        set area [list [dbu [expr {$x0 - $reach}]] [dbu [expr {$y0 - $reach}]] \
+            [dbu [expr {$x1 + $reach}]] [dbu [expr {$y1 + $reach}]]]
+        foreach net [$block getNets] {
+            set wire [$net getWire]
+            if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set box [$wire getBBox]
+            if {[$box xMax] < [lindex $area 0] || [$box xMin] > [lindex $area 2]
+                || [$box yMax] < [lindex $area 1] || [$box yMin] > [lindex $area 3]} continue
+            dict set nets [$net getName] $net
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {[$box xMax] < [lindex $area 0] || [$box xMin] > [lindex $area 2]
+                || [$box yMax] < [lindex $area 1] || [$box yMin] > [lindex $area 3]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "Route: wires of [dict size $nets] nets around the markers taken out"
+}
+
+# route in detail
+# A further call goes on from the wires that stand and keeps a knot as it
+# is, so the wires around each marker are taken out first and the router
+# draws with another seed.
+set start [clock seconds]
+set calls 0
+while {$calls < 3} {
+    if {$calls} {
+        clear_markers $reports/drc.rpt [expr {$calls * $route(marker_reach)}]
+    }
+    file delete $reports/drc.rpt
+    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $routing(min_layer) \
+        -top_routing_layer $routing(max_layer) -or_seed $calls -verbose 1
+    incr calls
+    set markers [router_markers $reports/drc.rpt]
+    puts "Route: $markers router markers after detailed routing call $calls"
+    if {!$markers} break
+}
+set detailed_seconds [expr {[clock seconds] - $start}]
+
+# check antennas, unrouted nets and wiring
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
+# Opens and dead ends are counted by the router's own check, where its hook is given.
+set wiring "not checked"
+run_hook check_wiring
+report_wire_length -summary > $reports/wire_length.rpt
+set out [open $reports/route.rpt w]
+puts $out "global route $global_seconds s, detailed route $detailed_seconds s"
+puts $out "congestion report after repair: $overflow_tracks tracks over on $overflow_edges gcell edges"
+puts $out "router markers $markers after $calls calls, antenna faults $antennas, unrouted nets $unrouted, wiring faults $wiring"
+close $out
+puts "Route: $markers router markers, $antennas antenna faults, $unrouted unrouted nets, $wiring wiring faults"
+
+report_cells $stage_dir/cells.rpt
+report_utilization $stage_dir/utilization.rpt
+save_stage routed
