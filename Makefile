@@ -40,9 +40,13 @@ bench: $(LEVELS:%=bench-%)
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench/$*
 
-# Run mutants of each level
+# Run mutants and coverage of each level
+MUTANT_JOBS ?= 3
 mutants-%:
-	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants/$*
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/mutants/$*
+
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(MUTANT_JOBS) --out $(BUILD)/signoff/coverage/$*
 
 # Judge constraints and taps on the placed database
 early-%: place-%
@@ -131,6 +135,12 @@ count-lanes:
 	        $(SYNTHESIS) > $(BUILD)/lanes$$lanes/synth/log 2>&1 || exit 1; \
 	    echo "LANES=$$lanes: $$(grep -E '^(cells|registers|area) ' $(BUILD)/lanes$$lanes/synth/results.rpt | tr '\n' ' ')"; \
 	done
+
+# Draw the routed partition
+picture-partition: layout-hjp_partition
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(BUILD)/hjp_partition/final/final.def \
+	    IMAGE=doc/images/hjp_partition_routed.png openroad -exit scripts/layout_picture.tcl
 
 # Draw the placed top for the README
 picture: place-hjp_top

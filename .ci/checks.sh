@@ -49,27 +49,50 @@ await() {
 
 step lock make lock
 
-# Benches of both levels beside the layout flow
+# Benches, mutants and coverage of both levels beside the layout flow
 background bench_partition make bench-hjp_partition
 background bench_top make bench-hjp_top
+background mutants_partition make mutants-hjp_partition
+background mutants_top make mutants-hjp_top
+background coverage_partition make coverage-hjp_partition
+background coverage_top make coverage-hjp_top
 
-# Partition through placement, then its checks
+# Partition through placement and its checks, then through routing to its views
 step place_partition make place-hjp_partition
 background early_partition make early-hjp_partition
 step floorplan_partition make check-floorplan-hjp_partition
 step floorplan_bad_partition make check-floorplan-bad-hjp_partition
 step equiv_partition make equiv-hjp_partition
+step layout_partition make layout-hjp_partition
+step route_partition make check-route-hjp_partition
+step targets_partition make ci-targets-hjp_partition
 
-# Top through placement on the partition's views, then its checks
+# Top through placement on the routed partition's views, its checks, then routing
 step place_top make place-hjp_top
 background early_top make early-hjp_top
 step floorplan_top make check-floorplan-hjp_top
 step floorplan_bad_top make check-floorplan-bad-hjp_top
+step equiv_top make equiv-hjp_top
+step equiv_bad_top make equiv-bad-hjp_top
+step layout_top make layout-hjp_top
+step route_top make check-route-hjp_top
+step targets_top make ci-targets-hjp_top
+
+# Netlist simulations and the map on the final netlists, and the bad cases of the own checks
+step netsim make netsim
+step netsim_bad make netsim-bad
+step route_bad make check-route-bad
+step open_items_bad make open-items-bad
+step targets_bad make check-targets-bad
 
 await early_partition
 await early_top
 await bench_partition
 await bench_top
+await mutants_partition
+await mutants_top
+await coverage_partition
+await coverage_top
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a placed or routed level
 # env: LEVEL, DEF, IMAGE, FLOW_HOME; the partition's abstract LEF as PART_LEF at the top
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -46,3 +46,8 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_hash_mult[0]"]
+reason = "HASH_MULT bit 0 reads 1 and the hash always multiplies by an odd value, so the partition never reads that bit"
