@@ -5,8 +5,9 @@ SIM_THREADS ?= 4
 TEST ?= workload
 SIM_DIR ?= $(BUILD)/sim
 
-# File lists for the simulator: the kit's clock gate has no model the simulator can read,
-# so the project's own model stands in for it here and only here.
+# File lists for the simulator: the kit cells that the RTL instantiates (the clock gate
+# and the reset synchronizers' bypass) have no model the simulator can read, so the
+# project's own models stand in for them here and only here.
 $(SIM_DIR)/%.f: FORCE
 	@mkdir -p $(SIM_DIR)
 	@python3 scripts/bench_files.py $* > $@
