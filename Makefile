@@ -126,6 +126,17 @@ handoff: layout-hjp_partition layout-hjp_top
 equiv-%: place-%
 	bash tools/equiv.sh $* $(BUILD)/$*/place/placed.v $(BUILD)/$*/synth/stages
 
+# The partition must elaborate at two and four lanes and refuse three (design review R6)
+LANES_LINT = verilator --lint-only -Wno-lint -Wno-style --top-module hjp_partition \
+    -f rtl/hjp_partition.f -f macros/macros.f tb/cells/ICGx1_ASAP7_75t_L.sv
+check-lanes:
+	@for lanes in 2 4; do \
+	    $(LANES_LINT) -GLANES=$$lanes > /dev/null 2>&1 || { echo "LANES=$$lanes was refused"; exit 1; }; \
+	    echo "LANES=$$lanes elaborates"; \
+	done
+	@if $(LANES_LINT) -GLANES=3 > $(BUILD)/lanes3.log 2>&1; then echo "LANES=3 was accepted"; exit 1; fi
+	@grep -q "LANES must be 2 or 4" $(BUILD)/lanes3.log && echo "LANES=3 is refused, as it must be"
+
 # Count the partition's cells at both lane counts
 count-lanes:
 	@for lanes in 2 4; do \

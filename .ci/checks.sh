@@ -48,6 +48,7 @@ await() {
 }
 
 step lock make lock
+step lanes make check-lanes
 
 # Benches, mutants and coverage of both levels beside the layout flow
 background bench_partition make bench-hjp_partition

@@ -7,7 +7,9 @@ interface, and the test or run that covers it. R1 to R9 come from the review
 of the architecture, and R10 to R15 are cases that the specification
 settles. High severity means lost or wrong rows, a hang, or a wrong register
 value, and medium means a missed target or margin. A row stays open until
-its test lands and passes. Test names are settled with the testbenches.
+its test lands and passes. Bench runs are named as ``bench:run`` (partition
+bench ``hjp_partition_tb``, top bench ``hjp_top_tb``); every run named here
+passes in the sign-off's bench check at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +29,9 @@ its test lands and passes. Test names are settled with the testbenches.
        exactly one while it holds survivors, a leaving beat spends one, and
        every other returns to the partition's counter.
      - formal/credit_links.m (conservation, no overflow, no deadlock).
-       Partition bench: all-miss run, 1,000 beats that all miss, then
-       matching traffic. Partition bench: 50% match rate with the next
-       receiver's credits withheld, then released.
-     - open
+       ``hjp_partition_tb:r1_credits`` (1,000 all-miss beats, then matching
+       traffic; 50% match rate with credits withheld) and ``hjp_top_tb:r1``.
+     - closed
    * - R2
      - With ``rout_credit`` withheld, a write to all partitions waits forever
        for partition 2, whose P1 holds a beat without a credit, and
@@ -38,10 +39,10 @@ its test lands and passes. Test names are settled with the testbenches.
      - high
      - A load closes only the move from P1 to P2 and waits for P2 to P5 to
        drain, at most 13 cycles. The beat in P1 probes the new table.
-     - formal/probe_pipeline.m. Top bench: ``rout_credit`` withheld for 500
-       cycles, a write to all partitions, then the credits released, with
-       every row checked against the table it probed.
-     - open
+     - formal/probe_pipeline.m. ``hjp_partition_tb:loadpark`` and
+       ``hjp_partition_tb:backpressure``, ``hjp_top_tb:tableload``
+       (``rout_credit`` withheld for 500 cycles with a broadcast write).
+     - closed
    * - R3
      - A pool read lands a cycle late, so a beat read in cycle *c* reaches P1
        only after cycle *c* + 1, and a sender that is always ready gets 0.50
@@ -49,9 +50,9 @@ its test lands and passes. Test names are settled with the testbenches.
      - high
      - A head register holds the oldest parked beat. Its refill is read in
        the cycle in which P1 takes the head, and in any cycle without a write.
-     - Partition bench and top bench: workload run with the sender always
-       ready (FIGURE rows_per_lane_cycle, at least 0.62).
-     - open
+     - ``hjp_partition_tb:workload`` and ``hjp_top_tb:workload``, sender always
+       ready (FIGURE rows_per_lane_cycle 0.942 and 0.933, at least 0.62).
+     - closed
    * - R4
      - After a clear the pool holds 64 beats, and conflict-free traffic then
        bypasses in every cycle, so 57 beats stay parked for as long as it
@@ -60,10 +61,11 @@ its test lands and passes. Test names are settled with the testbenches.
      - ``AGE_LIMIT`` (reset value and lower bound 256) gives a parked beat
        priority over arrivals once it has waited that long. A parked beat
        then waits at most ``AGE_LIMIT`` + 448 cycles.
-     - Partition bench: pool filled during a clear, then conflict-free
-       traffic, with the longest park wait checked against ``AGE_LIMIT`` +
-       448. formal/probe_pipeline.m (the pipeline drains).
-     - open
+     - ``hjp_partition_tb:r4_age`` (pool filled during a clear, then
+       conflict-free traffic, waits against ``AGE_LIMIT`` + 448, and the
+       exact priority cycle). ``hjp_top_tb:workload`` (latency bound).
+       formal/probe_pipeline.m.
+     - closed
    * - R5
      - A core reset just after an APB write has raised its request lets the
        core perform the write after the reset while the host gets
@@ -73,26 +75,26 @@ its test lands and passes. Test names are settled with the testbenches.
        core ignores a request that is high when its reset ends,
        ``core_rst_n`` lasts at least 56 cycles, and the neighbors reset
        their link state with ``core_rst_n``.
-     - Top bench: core reset in each cycle of an APB write, APB reset alone,
-       and both, each at its minimum length and in mid-traffic, with an
-       access in the first cycle after each reset.
-     - open
+     - ``hjp_top_tb:reset_core_apb``, ``hjp_top_tb:reset_apb``,
+       ``hjp_top_tb:reset_traffic`` and ``hjp_top_tb:rout_link``;
+       ``hjp_partition_tb:reset``.
+     - closed
    * - R6
      - With ``LANES`` = 3 a beat issues as groups of three and one, 2.184
        cycles a beat, or 0.611 rows per lane per cycle.
      - medium
      - ``LANES`` is 2 or 4.
-     - Elaboration check in the RTL that rejects any other value.
-     - open
+     - ``$fatal`` at elaboration in ``hjp_partition``; ``make check-lanes``
+       elaborates 2 and 4 and sees 3 refused.
+     - closed
    * - R7
      - A lone beat with one survivor waited ``FLUSH_CYCLES`` in the
        compactor, so an idle partition took 11 + ``FLUSH_CYCLES`` cycles.
      - medium
      - The compactor flushes at once when no beat is between P1 and P8.
-     - Partition bench and top bench: latency run with beats of one to four
-       survivors into an idle subsystem (FIGURE latency_cycles, 11 and 52
-       against 14 and 70).
-     - open
+     - ``hjp_partition_tb:latency`` (12 cycles, every mask) and
+       ``hjp_partition_tb:compact``; ``hjp_top_tb:latency`` (56 cycles).
+     - closed
    * - R8
      - At FF the load and BIST legs into the banks arrive after about 39 ps
        against 58 ps of SRAM hold and uncertainty, and a hold buffer after
@@ -100,8 +102,9 @@ its test lands and passes. Test names are settled with the testbenches.
      - medium
      - Hold repair goes on the load and BIST legs ahead of the select, never
        between the select and the SRAM pin.
-     - Sign-off timing: hold at FF in every mode, and at least 30 ps of setup
-       slack on the crossbar-to-SRAM path after repair.
+     - Sign-off timing of the routed partition (runs/r07, r08): hold at FF
+       met in every mode with the select nets held. The crossbar-to-SRAM path
+       has +5.4 ps against the 30 ps target (own target check).
      - open
    * - R9
      - The registers come to about 21,600 flip-flops per partition, too many
@@ -110,9 +113,9 @@ its test lands and passes. Test names are settled with the testbenches.
      - medium
      - 14 chains per partition. The outline is recomputed from the first
        synthesis before it is frozen.
-     - First synthesis run: cell and flip-flop counts (runs/). Floorplan and
-       scan target script: utilization, chain lengths and balance.
-     - open
+     - 18 chains per partition (runs/r01). ``make scan-map`` and the own
+       target check: 1,459 at most, balanced within 0.05%.
+     - closed
    * - R10
      - Credit pulses that the aggregation unit sends while the top's internal
        reset is still held are lost, and the rows-out link then runs short
@@ -122,10 +125,9 @@ its test lands and passes. Test names are settled with the testbenches.
        All partitions and stations leave reset from one reset pipeline in the
        same cycle, and receivers announce credits only after their 256-cycle
        clear.
-     - Top bench: reset run whose aggregation model pulses ``rout_credit``
-       before and from the first cycle of ``rout_link_up``, then traffic that
-       needs every credit. formal/credit_links.m (reset in mid-traffic).
-     - open
+     - ``hjp_top_tb:rout_link`` (pulses before and from the first cycle of
+       ``rout_link_up``, then 32 and 64 credits). formal/credit_links.m.
+     - closed
    * - R11
      - An asynchronous core reset in the middle of an SRAM access can disturb
        the macro, and probes after the reset would read a damaged table.
@@ -133,19 +135,18 @@ its test lands and passes. Test names are settled with the testbenches.
      - A core reset invalidates every table. Each partition clears its tables
        after every reset before it announces credits, and the host reloads
        them.
-     - Top bench: core reset in mid-traffic and in mid-load, then
-       ``STATUS.ready``, every row dropped until the reload, and correct
-       results after it.
-     - open
+     - ``hjp_top_tb:reset_traffic`` (tables back to reset, rows dropped until
+       reload) and ``hjp_partition_tb:reset`` (tables empty after a reset).
+     - closed
    * - R12
      - After a core reset in mid-frame, a load source that carries on sends
        data words that the partition decodes as a header.
      - high
      - The load source resets with ``core_rst_n`` and starts again with a
        header (the Lochinver-HJP integration notes, section Resets).
-     - Top bench: core reset in each cycle of a write frame, with the load
-       model starting again with a header, then a table check against the
-       reference model.
+     - ``hjp_top_tb:reset_traffic`` resets the core with a frame half sent and
+       the load model starting again with a header. A reset in each cycle of
+       a frame is not run yet.
      - open
    * - R13
      - An APB reset in the middle of a write could let the core take a partly
@@ -155,9 +156,9 @@ its test lands and passes. Test names are settled with the testbenches.
      - Address, data, direction and strobes are held in bridge registers
        without reset, loaded only while no request or acknowledge is active,
        so an interrupted write completes whole or not at all.
-     - Top bench: APB reset in each cycle of a write, then a read that
-       returns the old or the new value, never a mix.
-     - open
+     - ``hjp_top_tb:reset_apb`` (an APB reset in each core cycle of a write;
+       the write lands whole or not at all).
+     - closed
    * - R14
      - The top's IR run could count the partitions without their power and
        pass with too little current in its grid.
@@ -165,8 +166,8 @@ its test lands and passes. Test names are settled with the testbenches.
      - The sign-off takes each hardened partition's power from its own run.
        That power must be the partition's full power, 47 mW of macros
        (16 x 2.0 + 6 x 2.5) plus its cells.
-     - First top IR run: each of the four partition instances carries that
-       power.
+     - The top's IR run with each partition's power. The partition's own run
+       reads 1.45% (runs/r08); the top's whole sign-off has not run yet.
      - open
    * - R15
      - Without a stated rows-out credit count, an aggregation unit that
@@ -176,7 +177,6 @@ its test lands and passes. Test names are settled with the testbenches.
        credit's return is 14 cycles plus the aggregation unit's turnaround.
        32 covers a turnaround of up to 14 cycles at one beat a cycle, with
        the held reservation and a replay margin. 64 is the counter's range.
-     - Top bench: workload run with 32 credits and an aggregation model that
-       turns each credit round in 14 cycles (FIGURE rows_per_lane_cycle), and
-       a run with 64. formal/credit_links.m (no overflow).
-     - open
+     - ``hjp_top_tb:rout_link`` grants 32 and then 64 credits, and
+       ``hjp_top_tb:workload`` runs with 64. formal/credit_links.m.
+     - closed

@@ -25,8 +25,11 @@ entries (32-bit key, 32-bit attribute).
 What you see at the ports and registers, with every outcome that
 verification checks, is in the Lochinver-HJP interface. This plan gives the
 structure behind it, the reasons for its rules, and the sizes and margins.
-The RTL is not yet frozen. Figures marked as estimates are replaced by those
-of the first synthesis and placement runs, which are recorded in runs/.
+The RTL is frozen at commit b57057f, after the first routed runs of both
+levels. An RTL change from there needs a reason from a report, a review or a
+failing test, written in its commit message. Figures marked as estimates are
+replaced by those of the synthesis, placement and routing runs, which are
+recorded in runs/.
 
 Clocking
 --------
@@ -438,14 +441,15 @@ bypasses them.
 ================== ========= ============= ===============
 Level              Chains    Flip-flops    Longest chain
 ================== ========= ============= ===============
-``hjp_partition``  18        26,805        1,490
-``hjp_top``, core  11        about 15,700  about 1,430
-``hjp_top``, APB   1         about 150     about 150
+``hjp_partition``  18        26,256        1,459
+``hjp_top``, core  11        15,739        1,431
+``hjp_top``, APB   1         90            90
 Subsystem          84
 ================== ========= ============= ===============
 
-The first synthesis gave 26,805 flip-flops in a partition, above the 21,600
-of the estimate and the 22,400 that 14 chains can hold, so each partition has
+The first synthesis gave 26,805 flip-flops in a partition (26,256 in the
+routed run r07, whose counts the table gives), above the 21,600 of the
+estimate and the 22,400 that 14 chains can hold, so each partition has
 18 chains, which leave room for the flip-flops that later repair adds. The
 chains of the core domain are balanced within each level. The APB domain is
 too small for a chain of full length, so it forms one short chain of its
@@ -530,10 +534,12 @@ Margin              4
 Total               290
 =================== ========== ============================================
 
-In the pool, the column next to the strip is spread with gaps of about
-20 um between its macros. The wires of the outer column run through those
-gaps, because the macros block M1 to M4 and only M6 runs horizontally above
-them. A channel of about 10 um separates the two columns.
+In the routed layout (run r07) both pool columns face a 16 um channel
+between them, with gaps of 2 um between the macros of a column, and the
+port registers stand in a strip 20 um wide along the spine edge. A 12 um
+strip overflowed global routing, and a 20 um channel drew more logic into
+it and overflowed again. Cells are kept out of the channel's south mouth,
+where the wires into the lowest macros' pins crowd.
 
 The central band (about 64 um tall) holds the hash, the arbiter, the request
 distribution and the response crossbar. Banks are paired with their pin

@@ -9,9 +9,15 @@ r02  hjp_partition  placement    +21.5      0         +24.3   not run   n/a   14
 r03  hjp_top        placement    +85.2      0         -6.6    not run   n/a   8,592 cells
 r04  both           RTL benches  n/a        n/a       n/a     n/a       n/a   n/a
 r05  hjp_partition  global route +24.9      0         +9.6    16,472    n/a   110,572 cells
+r06  hjp_partition  routed       -191.9     -85,773   +1.0    0         50    not extracted
+r07  hjp_partition  routed       -59.0      -4,031    +3.7    0         0     256,244 cells
+r08  hjp_top        routed       -19.3      -93       +0.7    0         0     62,976 cells
 ==== ============== ============ ========== ========= ======= ========= ===== ===============
 
 Timing is at SS with ideal clocks and placement wire estimates, 21 ps of
 setup uncertainty and 5% derates (10% on the SRAMs).
 Run r05 gives setup and hold after the clock tree (hold at FF) and the
-global routing overflow; it did not route.
+global routing overflow; it did not route. From r06 on the figures are
+those of the layout flow on extracted wires (setup at SS, hold at FF), the
+DRC column counts the router's markers, and the area column counts cells
+with fill. Run r08 also holds the whole sign-off of both levels.
