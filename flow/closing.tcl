@@ -165,3 +165,29 @@ proc run_hook {name} {
         uplevel #0 [list source $file]
     }
 }
+
+# Count signal and clock nets with two pins or more and no wire.
+proc count_unrouted {} {
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    return $unrouted
+}
+
+# Count the markers of a report.
+proc marker_count {report} {
+    set markers 0
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $in
+    return $markers
+}

@@ -88,27 +88,11 @@ run_hook post_detailed_route
 set repair_seconds [expr {[clock seconds] - $start}]
 
 # count the router's markers and the antenna faults
-set markers 0
-if {[file exists $reports/drc.rpt]} {
-    set in [open $reports/drc.rpt]
-    foreach line [split [read $in] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $in
-}
+set markers [marker_count $reports/drc.rpt]
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 
 # count signal nets with two pins or more and no wire
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
+set unrouted [count_unrouted]
 
 # Opens and dead ends are counted by the router's own check, where its hook is given.
 set wiring "not checked"

@@ -32,19 +32,6 @@ proc marker_nets {report} {
     return $nets
 }
 
-# Count the markers of a report.
-proc marker_count {report} {
-    set markers 0
-    set in [open $report]
-    foreach line [split [read $in] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $in
-    return $markers
-}
-
 # remove the wires at the markers and route them again, round by round
 # The global routes are updated first, so that the new wires get guides of their own.
 set_global_routing_layer_adjustment $routing(min_layer)-$routing(max_layer) $route(layer_adjustment)
@@ -70,14 +57,7 @@ set seconds [expr {[clock seconds] - $start}]
 # count what is left
 set markers [marker_count $reports/drc.rpt]
 set antennas [check_antennas -report_file $reports/antenna.rpt]
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
+set unrouted [count_unrouted]
 set wiring "not checked"
 run_hook check_wiring
 set out [open $reports/route.rpt w]

@@ -214,14 +214,7 @@ set detailed_seconds [expr {[clock seconds] - $start}]
 
 # check antennas, unrouted nets and wiring
 set antennas [check_antennas -report_file $reports/antenna.rpt]
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
+set unrouted [count_unrouted]
 
 # Opens and dead ends are counted by the router's own check, where its hook is given.
 set wiring "not checked"
