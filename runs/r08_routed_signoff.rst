@@ -63,6 +63,13 @@ coverage reaches 98.7% of lines and 97.0% of branches at the partition and
 both final netlists pass, and the top's placed netlist is equivalent to
 its RTL. CI ran in a fresh clone in 30 minutes with 29 steps passing.
 
-Not run: flat timing on these final layouts (it ran only on the earlier
-trial, where the partitions' BIST enable, driven by the top's registers, was
-not held constant), and the sign-off with ``--record``.
+Flat timing on these final layouts (``make flat-timing``, 56 minutes, both
+netlists with all four partition copies and each level's SPEF) reads setup
+at SS of -13.7 ps in func and bist against -81.1 ps for the partition alone
+and -15.5 ps for the top alone, and hold at FF of +0.7 ps in func and bist
+and +1.1 ps in shift (the levels alone +0.7 and +3.6). Paths across the R0
+and MY partition edges keep +39.7 and +44.0 ps of setup and +30.5 and
++26.5 ps of hold at FF, within 1.3 ps of the levels' own figures. The top's
+``mutants`` item passed in its whole run; its ``drc`` and ``levels`` items
+had not finished when this record was written, and the sign-off with
+``--record`` has not completed.
