@@ -58,9 +58,17 @@ module hjp_credit
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks judge the state only once the reset has acted: from a random
+  // start the reset input reaches the partition an edge late, and that edge
+  // takes random state.
+  logic checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Check the counts against the link size
-  assert property (@(posedge clk) disable iff (!rst_n) count <= CREDIT_W'(CREDITS));
-  assert property (@(posedge clk) disable iff (!rst_n) owed <= CREDIT_W'(CREDITS));
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> credit_ok);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) count <= CREDIT_W'(CREDITS));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) owed <= CREDIT_W'(CREDITS));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) take |-> credit_ok);
+`endif
 
 endmodule

@@ -226,8 +226,16 @@ module hjp_load_ctrl
 
   assign idle = (state == S_IDLE) && (occupancy == 2'd0) && !taken && !(tl_valid && tl_ready);
 
+`ifndef SYNTHESIS
+  // The checks judge the state only once the reset has acted: from a random
+  // start the reset input reaches the partition an edge late, and that edge
+  // takes random state.
+  logic checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // The ready rule leaves room for every word that the port takes
-  assert property (@(posedge clk) disable iff (!rst_n) occupancy != 2'd3);
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && occupancy == 2'd2 && !pop));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) occupancy != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push && occupancy == 2'd2 && !pop));
+`endif
 
 endmodule

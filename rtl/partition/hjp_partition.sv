@@ -467,8 +467,16 @@ module hjp_partition
     .idle         (load_idle)
   );
 
+`ifndef SYNTHESIS
+  // The checks judge the state only once the reset has acted: from a random
+  // start the reset input reaches the partition an edge late, and that edge
+  // takes random state.
+  logic checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // No probe is in flight while a load or clear writes the banks
-  assert property (@(posedge clk) disable iff (!rst_n) load_busy |-> !(mid_beat || p2_valid || p3_valid || p4_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) load_busy |-> !(mid_beat || p2_valid || p3_valid || p4_valid));
+`endif
 
   // Status
   always_ff @(posedge clk) begin

@@ -238,7 +238,15 @@ module hjp_row_pool
 
   assign empty = (count == '0) && !head_valid && !in_flight;
 
+`ifndef SYNTHESIS
+  // The checks judge the state only once the reset has acted: from a random
+  // start the reset input reaches the partition an edge late, and that edge
+  // takes random state.
+  logic checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // A sender that keeps to its credits never overflows the pool
-  assert property (@(posedge clk) disable iff (!rst_n) write |-> count < (POOL_ADDR_W+1)'(POOL_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) write |-> count < (POOL_ADDR_W+1)'(POOL_DEPTH));
+`endif
 
 endmodule
