@@ -16,7 +16,8 @@ foreach name $held_nets {
 unset_dont_use $cts(hold_cells)
 
 # repair on extracted wires, route again and undo rounds that lose
-repair_routed_timing -rounds $route(routed_repair_rounds) -setup_margin 0 -hold_margin 2 \
+repair_routed_timing -rounds $route(routed_repair_rounds) -setup_margin $route(routed_setup_margin) \
+    -hold_margin $route(routed_hold_margin) \
     -extract_args [list -ext_model_file $kit(rcx_rules)] \
     -route_args [list -output_drc $reports/drc.rpt -bottom_routing_layer $routing(min_layer) \
         -top_routing_layer $routing(max_layer)]
