@@ -60,9 +60,10 @@ stitch-$(1): grid-$(1)
 
 place-$(1): stitch-$(1)
 	@$$(FLOW_STAGE) $$(BUILD_$(1))/place \
-	    --in $$(BUILD_$(1))/stitch/stitch.odb $$(FLOW_INPUTS_$(1)) flow/place.tcl \
+	    --in $$(BUILD_$(1))/stitch/stitch.odb $$(FLOW_INPUTS_$(1)) flow/closing.tcl $$(wildcard $$(FLOW_HOOKS)/*.tcl) \
+	         flow/place.tcl \
 	    --out $$(BUILD_$(1))/place/placed.odb $$(BUILD_$(1))/place/placed.def \
-	    -- $$(FLOW_ENV_$(1)) STAGE_DIR=$$(BUILD_$(1))/place INPUT_DB=$$(BUILD_$(1))/stitch/stitch.odb \
+	    -- $$(FLOW_ENV_$(1)) FLOW_HOOKS=$$(FLOW_HOOKS) STAGE_DIR=$$(BUILD_$(1))/place INPUT_DB=$$(BUILD_$(1))/stitch/stitch.odb \
 	       $$(LAYOUT) flow/place.tcl
 
 check-floorplan-$(1): place-$(1)

@@ -134,8 +134,13 @@ set route(setup_gate) -250
 set route(hold_gate) -20
 
 # Repair on the extracted routes, where the router offers it. On the first routed partition
-# every round brought new router markers and was undone (runs/r06), so it is off.
-set route(routed_repair_rounds) 0
+# every round brought new router markers and was undone (runs/r06). On the clean routes of
+# r07 three rounds took setup from -59 to -12 ps with no new marker (runs/r10). Sign-off
+# reads setup about 9 ps worse than the flow, because it takes the port budgets from
+# another register's clock, so the rounds aim 10 ps beyond zero.
+set route(routed_repair_rounds) 3
+set route(routed_setup_margin) 10
+set route(routed_hold_margin) 2
 
 # routing ECO: rounds of rerouting the nets at the router's markers
 set route(eco_rounds) 4

@@ -1,6 +1,7 @@
 # Placement
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/closing.tcl
 load_design "" $::env(INPUT_DB)
 load_constraints
 set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(clock_min_layer)-$routing(max_layer)
@@ -9,11 +10,13 @@ set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routi
 global_placement -timing_driven -density $place(density)
 
 # buffer ports and repair slew, capacitance and fan-out
-# Ports under case analysis (scan_en, test_mode, bist_en) are buffered too, so that the
-# scan enable reaches every scan flip-flop through a tree.
+# The router's hook lets this repair buffer the ports under case analysis (scan_en and
+# test_mode) too, so that the scan enable reaches every scan flip-flop through a tree.
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports -slew_margin $place(repair_slew_margin) -cap_margin $place(repair_cap_margin)
+set place(repair_options) {}
+run_hook repair_options
+repair_design {*}$place(repair_options) -slew_margin $place(repair_slew_margin) -cap_margin $place(repair_cap_margin)
 
 # repair setup at the placement
 # The margin covers what the clock tree and routed wires take later, so that the

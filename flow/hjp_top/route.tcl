@@ -212,6 +212,12 @@ while {$calls < 3} {
 }
 set detailed_seconds [expr {[clock seconds] - $start}]
 
+# repair timing on the extracted wires
+set start [clock seconds]
+run_hook post_detailed_route
+set repair_seconds [expr {[clock seconds] - $start}]
+set markers [router_markers $reports/drc.rpt]
+
 # check antennas, unrouted nets and wiring
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 set unrouted [count_unrouted]
@@ -221,7 +227,7 @@ set wiring "not checked"
 run_hook check_wiring
 report_wire_length -summary > $reports/wire_length.rpt
 set out [open $reports/route.rpt w]
-puts $out "global route $global_seconds s, detailed route $detailed_seconds s"
+puts $out "global route $global_seconds s, detailed route $detailed_seconds s, routed repair $repair_seconds s"
 puts $out "congestion report after repair: $overflow_tracks tracks over on $overflow_edges gcell edges"
 puts $out "router markers $markers after $calls calls, antenna faults $antennas, unrouted nets $unrouted, wiring faults $wiring"
 close $out

@@ -197,6 +197,12 @@ set route(repair_slew_margin) 10
 set route(repair_cap_margin) 10
 set route(port_buffer) BUFx4_ASAP7_75t_R
 
+# Repair on the extracted routes, where the router offers it, aiming 10 ps beyond zero
+# as at the partition.
+set route(routed_repair_rounds) 3
+set route(routed_setup_margin) 10
+set route(routed_hold_margin) 2
+
 # final design
 # The kit's SRAMs have no layout, so their cells inside the partition's GDS
 # stay empty in the merge.
