@@ -12,6 +12,9 @@ r05  hjp_partition  global route +24.9      0         +9.6    16,472    n/a   11
 r06  hjp_partition  routed       -191.9     -85,773   +1.0    0         50    not extracted
 r07  hjp_partition  routed       -59.0      -4,031    +3.7    0         0     256,244 cells
 r08  hjp_top        routed       -19.3      -93       +0.7    0         0     62,976 cells
+r09  both           sign-off     -68.2      -895      +1.4    0         0     whole, recorded
+r10  hjp_partition  routed       -11.5      -1,606    +3.8    0         0     routed repair
+r10  hjp_top        routed       +7.5       0         +7.9    0         0     routed repair
 ==== ============== ============ ========== ========= ======= ========= ===== ===============
 
 Timing is at SS with ideal clocks and placement wire estimates, 21 ps of
@@ -20,4 +23,6 @@ Run r05 gives setup and hold after the clock tree (hold at FF) and the
 global routing overflow; it did not route. From r06 on the figures are
 those of the layout flow on extracted wires (setup at SS, hold at FF), the
 DRC column counts the router's markers, and the area column counts cells
-with fill. Run r08 also holds the whole sign-off of both levels.
+with fill. Run r08 also holds the whole sign-off of both levels. Run r09
+gives the partition's sign-off slack (setup at SS, hold at FF) of its
+recorded whole run; r10 gives the flow's figures after the routed repair.

@@ -1,6 +1,9 @@
 # Lochinver-HJP hash-probe partition
 include = "signoff/hjp_partition.limits.toml"
 design = "designs/hjp_partition.json"
+# The timing audit of one mode takes about an hour on this partition, so every time-out
+# is six times the tool's own.
+patience = 6
 
 [files]
 synth = "build/hjp_partition/synth/synth.v"
