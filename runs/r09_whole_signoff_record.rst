@@ -26,21 +26,29 @@ top after it, with four cores each and the layout work of r10 beside them.
    PASS  lvs          7 of 7                       PASS  lvs          7 of 7
    PASS  crossings    4 of 4                       PASS  crossings    10 of 10
    PASS  equiv        6 of 6                       PASS  equiv        6 of 6
-   PASS  gatesim      24 of 24                     PASS  gatesim      22 of 22
-   PASS  drc          3 of 3                       OPEN  ir           0 of 2
-   PASS  mutants      2 of 2                       OPEN  slack        62 of 66
-   OPEN  slack        52 of 54
-   OPEN  electrical   10 of 19
-   OPEN  ir           0 of 2
-   ERROR clocks, sdc, constrained, exceptions (time-out)
+   PASS  gatesim      24 of 24                     FAIL  gatesim      22 of 23
+   PASS  drc          3 of 3                       PASS  clocks       24 of 24
+   PASS  mutants      2 of 2                       PASS  sdc          30 of 30
+   OPEN  slack        52 of 54                     OPEN  slack        62 of 66
+   OPEN  electrical   10 of 19                     OPEN  electrical   16 of 19
+   OPEN  ir           0 of 2                       OPEN  ir           0 of 2
+   ERROR clocks, sdc, constrained, exceptions      (drc, mutants and record still running)
+   FAIL  record       (stale pending row)
 
-At the partition, the timing audit of the bist mode had not finished after
+At the partition the timing audit of the bist mode had not finished after
 60 minutes and was stopped, so ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` ended in error. The func audit of the same run took 60
-minutes. The partition's configuration now sets ``patience = 6``, and these
-four checks were run again with ``--only``. The top's gatesim passed in
-every run; only its pending row, which no longer has a failure under it,
-failed the item, and the row is gone.
+``exceptions`` ended in error; the func audit of the same run took 60
+minutes. The partition's configuration now sets ``patience = 6`` and the
+four checks were started again with ``--only``. Their func and shift audits
+finished; the bist audit was still running when this record was written, so
+these four items have no verdict on this layout. ``record`` failed only on
+its pending row, which no longer had a failure under it once the run wrote
+runs/signoff.csv.
+
+The top's gatesim passed in all 22 runs; only its pending row, which no
+longer has a failure under it, failed the item, and the row is gone. The
+top's ``drc``, ``mutants``, ``levels`` and ``record`` items were still
+running when this record was written, so runs/signoff.csv holds no top row.
 
 ======================== ===================== =====================
 Item                     hjp_partition         hjp_top
@@ -53,5 +61,4 @@ Netlist simulation       24 of 24              22 of 22
 ======================== ===================== =====================
 
 The top's drop read 2.98% in r08 and 5.53% here, with the partitions'
-power now taken from the partition's own recorded run. runs/signoff.csv
-holds the recorded figures of these layouts.
+power now taken from the partition's own recorded run.
