@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # build the grid of the spine and strips
 # M8 and M9 carry the mesh and the supply pins. M5 straps join the rails of
-# the standard-cell rows to the mesh.
+# the standard-cell rows to the mesh. The stacks from M5 to M8 keep few
+# enough rows of cuts that their M6 pads stay within M6's widest shape.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width $grid(rail_width) -followpins
 add_pdn_stripe -grid top -layer M2 -width $grid(rail_width) -followpins
@@ -24,7 +25,8 @@ add_pdn_stripe -grid top -layer M9 -width $grid(m9_width) -spacing $grid(m9_spac
     -pitch $grid(m9_pitch) -offset $grid(m9_offset)
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $grid(m5_m8_cut_pitch)
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $grid(m5_m8_cut_pitch) \
+    -max_rows $grid(m5_m8_max_rows)
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $grid(m8_m9_cut_pitch)
 
 # join each partition's M6 supply pins to the mesh through M7 straps

@@ -127,6 +127,9 @@ set grid(m6_m7_cut_pitch) 0.078
 set grid(m7_m8_cut_pitch) 0.114
 set grid(m8_m9_cut_pitch) 0.114
 set grid(m5_m8_cut_pitch) 0.114
+# A stack's M6 pad spans its rows of cuts, and the deck allows M6 0.64 um
+# across (M6.W.2): four rows at 0.114 um stay under it.
+set grid(m5_m8_max_rows) 4
 
 # M8 and M9 have no resistance in the platform's rules. These are the
 # extraction rules' figures in kohm/um.
