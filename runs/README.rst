@@ -15,6 +15,8 @@ r08  hjp_top        routed       -19.3      -93       +0.7    0         0     62
 r09  both           sign-off     -68.2      -895      +1.4    0         0     whole, recorded
 r10  hjp_partition  routed       -11.5      -1,606    +3.8    0         0     routed repair
 r10  hjp_top        routed       +7.5       0         +7.9    0         0     routed repair
+r11  both           sign-off     -20.3      -425      +1.6    0         0     whole, recorded
+r12  hjp_top        routed       +10.7      0         +11.5   0         0     grid via stacks
 ==== ============== ============ ========== ========= ======= ========= ===== ===============
 
 Timing is at SS with ideal clocks and placement wire estimates, 21 ps of
@@ -26,3 +28,6 @@ DRC column counts the router's markers, and the area column counts cells
 with fill. Run r08 also holds the whole sign-off of both levels. Run r09
 gives the partition's sign-off slack (setup at SS, hold at FF) of its
 recorded whole run; r10 gives the flow's figures after the routed repair.
+Run r11 gives the partition's sign-off slack of the whole runs on the
+layouts of r10, and r12 the top's flow figures with the grid's via stacks
+cut to four rows, with the top's whole run and flat timing on them.

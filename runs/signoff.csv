@@ -1,12 +1,31 @@
 name,figure,value
 hjp_partition,bench_latency_cycles,12
 hjp_partition,bench_rows_per_lane_cycle,0.942
-hjp_partition,cell_area_um2,16431.5
+hjp_partition,cell_area_um2,16437.4
 hjp_partition,core_area_um2,72863
 hjp_partition,die_area_um2,74041
-hjp_partition,hold_slack_ns,0.001447
+hjp_partition,excepted_endpoints,0
+hjp_partition,exceptions,6
+hjp_partition,hold_slack_ns,0.001579
 hjp_partition,period_ns,0.714
-hjp_partition,power_mw,202.016
-hjp_partition,setup_slack_ns,-0.068196
+hjp_partition,power_mw,202.02
+hjp_partition,setup_slack_ns,-0.020341
 hjp_partition,synth_cells,72956
-hjp_partition,wire_length_um,1.51188e+06
+hjp_partition,timed_endpoints,173523
+hjp_partition,wire_length_um,1.51176e+06
+hjp_top,bench_bist_cycles,2586
+hjp_top,bench_latency_cycles,56
+hjp_top,bench_rows_per_lane_cycle,0.933
+hjp_top,cell_area_um2,9339.06
+hjp_top,core_area_um2,404877
+hjp_top,die_area_um2,407642
+hjp_top,excepted_endpoints,868
+hjp_top,exceptions,16
+hjp_top,hold_slack_ns,0.007465
+hjp_top,max_delays_ns,12.714
+hjp_top,period_ns,0.714
+hjp_top,power_mw,857.334
+hjp_top,setup_slack_ns,0.008747
+hjp_top,synth_cells,35791
+hjp_top,timed_endpoints,120929
+hjp_top,wire_length_um,1.9045e+06
