@@ -2,24 +2,28 @@
 # Equivalence of a level's netlist with its RTL
 set -euo pipefail
 
-usage="usage: tools/equiv.sh [--work DIR] [--rtl 'FILES'] [--block NAME=LIB].. [--threads N] LEVEL NETLIST STAGES_DIR"
+usage="usage: tools/equiv.sh [--work DIR] [--rtl 'FILES'] [--block NAME=LIB].. [--threads N] [--modes 'func capture'] [--budget SECONDS] LEVEL NETLIST STAGES_DIR"
 work=""
 rtl=""
 blocks=()
 threads=4
+modes="func capture"
+budget=1800
 while [ $# -gt 0 ]; do
     case "$1" in
         --work) work="$2"; shift 2 ;;
         --rtl) rtl="$2"; shift 2 ;;
         --block) blocks+=("$2"); shift 2 ;;
         --threads) threads="$2"; shift 2 ;;
+        --modes) modes="$2"; shift 2 ;;
+        --budget) budget="$2"; shift 2 ;;
         -*) echo "$usage" >&2; exit 4 ;;
         *) break ;;
     esac
 done
 [ $# -eq 3 ] || { echo "$usage" >&2; exit 4; }
 level="$1"
-netlist="$2"
+netlist="$(realpath "$2")"
 stages="$3"
 root="$(pwd)"
 start=$(date +%s)
@@ -77,7 +81,8 @@ fi
 # Prove the functional mode, then capture, where test_mode bypasses the
 # reset synchronizers and opens every clock gate. Only exit 0 passes.
 cd "$work"
-for mode in func capture; do
+for mode in $modes; do
+    case $mode in func|capture) ;; *) echo "equiv: unknown mode $mode" >&2; exit 4 ;; esac
     test_mode=0
     [ $mode = capture ] && test_mode=1
 
@@ -98,7 +103,7 @@ for mode in func capture; do
         case "$clocks" in *,*) echo "control_rule: off" ;; esac
         echo "constants: {scan_en: 0, test_mode: $test_mode}"
         echo "hints: ['in/st']"
-        echo "budget_wall_s: 1800"
+        echo "budget_wall_s: $budget"
         echo "threads: $threads"
         echo "report_json: 'report_$mode.json'"
     } > job_$mode.yaml
@@ -116,4 +121,14 @@ for mode in func capture; do
         exit $status
     fi
 done
+
+# record what was proven
+# The flat netlist of the hand-off holds only netlists named here.
+{
+    echo "level $level"
+    echo "netlist $netlist"
+    echo "sha256 $(sha256sum < "$netlist" | cut -d' ' -f1)"
+    echo "modes $modes"
+    echo "seconds $(( $(date +%s) - start ))"
+} > proven.txt
 echo "equiv: $level passed in $(( $(date +%s) - start )) s"
