@@ -38,13 +38,21 @@ NETSIM_INPUTS_hjp_top = $(NETSIM_INPUTS_hjp_partition) -i $(NETLIST_hjp_top) -i 
 NETSIM_CHECK = bash scripts/netsim_check.sh
 NETSIM_TOP_CHAINS_hjp_top = --top-chains $(CHAINS_hjp_top)
 
+# registers behind the top's reset synchronizers, read through the chains after
+# captures with test_mode high; the partition has no synchronizer
+NETSIM_BYPASS_hjp_top = +bypass=$(NETSIM_DIR)/hjp_top/bypass.txt
+NETSIM_BYPASS_PASS = -p '^bypass resets low: PASS, [0-9]+ registers' -p '^bypass resets pulsed: PASS, [0-9]+ registers' \
+    -p '^bypass resets low: PASS, outputs' -p '^bypass resets pulsed: PASS, outputs'
+NETSIM_BYPASS_PASS_hjp_top = $(NETSIM_BYPASS_PASS)
+
 .PHONY: netsim netsim-bad scan-map scan-map-bad \
     $(foreach level,$(LEVELS),scan-shift-$(level) xprop-$(level) bist-netlist-$(level)) \
-    scan-shift-bad-hjp_partition xprop-bad-hjp_partition bist-netlist-bad-hjp_partition
+    scan-shift-bad-hjp_partition scan-shift-bypass-bad-hjp_top xprop-bad-hjp_partition bist-netlist-bad-hjp_partition
 
 netsim: scan-map $(foreach level,$(LEVELS),scan-shift-$(level) xprop-$(level) bist-netlist-$(level))
 
-netsim-bad: scan-map-bad scan-shift-bad-hjp_partition xprop-bad-hjp_partition bist-netlist-bad-hjp_partition
+netsim-bad: scan-map-bad scan-shift-bad-hjp_partition scan-shift-bypass-bad-hjp_top xprop-bad-hjp_partition \
+    bist-netlist-bad-hjp_partition
 
 $(NETSIM_CELLS) &: scripts/netsim_cells.py
 	python3 scripts/netsim_cells.py --kit $(NETSIM_KIT_MODELS) --out $(NETSIM_DIR)/cells --skip ICGx1_ASAP7_75t_L
@@ -55,9 +63,12 @@ $(LEVELS:%=scan-shift-%): scan-shift-%: $(NETSIM_CELLS)
 	@$(NETSIM_CHECK) chain-table-$* $(NETSIM_DIR)/$*/chains.log $(NETSIM_INPUTS_$*) -p 'netsim chain table' -- \
 	    python3 scripts/netsim_chain_table.py --partition-chains $(CHAINS_hjp_partition) $(NETSIM_TOP_CHAINS_$*) \
 	    --out $(NETSIM_DIR)/$*/chains.txt
-	@$(NETSIM_CHECK) $@ $(NETSIM_DIR)/$*/scan_shift.log $(NETSIM_INPUTS_$*) -p '^SCAN SHIFT PASS' -- \
+	@$(if $(NETSIM_BYPASS_$*),$(NETSIM_CHECK) bypass-points-$* $(NETSIM_DIR)/$*/bypass.log -i $(CHAINS_$*) \
+	    -p 'netsim bypass points: [0-9]+ registers' -- \
+	    python3 scripts/netsim_bypass_points.py --top-chains $(CHAINS_$*) --out $(NETSIM_DIR)/$*/bypass.txt,true)
+	@$(NETSIM_CHECK) $@ $(NETSIM_DIR)/$*/scan_shift.log $(NETSIM_INPUTS_$*) -p '^SCAN SHIFT PASS' $(NETSIM_BYPASS_PASS_$*) -- \
 	    $(NETSIM) $(NETSIM_LEVEL_$*) tb/netlist/scan_shift_tb.sv --top scan_shift_tb \
-	    +chains=$(NETSIM_DIR)/$*/chains.txt
+	    +chains=$(NETSIM_DIR)/$*/chains.txt $(NETSIM_BYPASS_$*)
 
 # The shift must fail on a partition netlist with the scan inputs of two flip-flops swapped.
 scan-shift-bad-hjp_partition: $(NETSIM_CELLS)
@@ -70,6 +81,21 @@ scan-shift-bad-hjp_partition: $(NETSIM_CELLS)
 	    -p '^chain 2: FAIL' -p '^chain 5: FAIL' -p '^SCAN SHIFT FAIL: hjp_partition, 2 of 18' -- \
 	    $(NETSIM) $(NETSIM_DIR)/bad/scan_swapped.v tb/netlist/scan_shift_tb.sv --top scan_shift_tb \
 	    +chains=$(NETSIM_DIR)/bad/chains.txt
+
+# The shift must fail on a top netlist whose reset synchronizers ignore test_mode.
+scan-shift-bypass-bad-hjp_top: $(NETSIM_CELLS)
+	@mkdir -p $(NETSIM_DIR)/bad
+	@python3 tests/cases/netsim_bypass_tied.py --netlist $(NETLIST_hjp_top) --out $(NETSIM_DIR)/bad/bypass_tied.v
+	@python3 scripts/netsim_chain_table.py --partition-chains $(CHAINS_hjp_partition) --top-chains $(CHAINS_hjp_top) \
+	    --out $(NETSIM_DIR)/bad/top_chains.txt
+	@python3 scripts/netsim_bypass_points.py --top-chains $(CHAINS_hjp_top) --out $(NETSIM_DIR)/bad/bypass.txt
+	@$(NETSIM_CHECK) $@ $(NETSIM_DIR)/bad/bypass_tied.log --expect-fail \
+	    -p '^bypass resets low: PASS, [0-9]+ registers' -p '^bypass resets pulsed: FAIL outputs' \
+	    -p '^bypass resets pulsed: FAIL u_reset_ctrl.trunk_n' -p '^bypass resets pulsed: FAIL u_apb_bridge.core_up_q' \
+	    -p '^bypass resets pulsed: FAIL u_apb_bridge.pready_q' -p '^SCAN SHIFT FAIL: hjp_top, 0 of 84 chains, [0-9]+ bypass faults' -- \
+	    $(NETSIM) +define+NETSIM_TOP $(NETLIST_hjp_partition) $(NETSIM_DIR)/bad/bypass_tied.v \
+	    tb/netlist/scan_shift_tb.sv --top scan_shift_tb +chains=$(NETSIM_DIR)/bad/top_chains.txt \
+	    +bypass=$(NETSIM_DIR)/bad/bypass.txt
 
 # Reset a level from X at its minimum length and check the control outputs
 $(LEVELS:%=xprop-%): xprop-%: $(NETSIM_CELLS)
