@@ -157,6 +157,25 @@ gds-hjp_top: final-hjp_top
 	    -- $(FLOW_KLAYOUT) -zz -r flow/gds.py -rd top=hjp_top -rd def=$(TOP_BUILD)/final/final.def \
 	       -rd inputs=$(TOP_BUILD)/final/gds_inputs.txt -rd out=$(TOP_BUILD)/final/final.gds
 
+# Write the top's timing views, one corner a session, in the functional mode
+# TOP_VIEWS_BUILD names another folder for the stages and the views.
+TOP_VIEWS_BUILD ?= $(TOP_BUILD)
+TOP_VIEW_MODE ?= func
+TOP_VIEW_DIR = $(TOP_VIEWS_BUILD)/views
+
+.PHONY: views-hjp_top
+
+views-hjp_top: final-hjp_top
+	@for corner in slow typical fast; do \
+	    tag=$$(case $$corner in slow) echo ss ;; typical) echo tt ;; fast) echo ff ;; esac); \
+	    $(TOP_STAGE) $(TOP_VIEWS_BUILD)/views_$$corner \
+	        --in $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/$$corner.spef $(TOP_CLOSING) $(TOP_FLOW)/views.tcl \
+	        --out $(TOP_VIEW_DIR)/hjp_top_$$tag.lib \
+	        -- $(TOP_ENV) STAGE_DIR=$(TOP_VIEWS_BUILD)/views_$$corner VIEW_CORNER=$$corner VIEW_MODE=$(TOP_VIEW_MODE) \
+	           INPUT_DB=$(TOP_BUILD)/final/final.odb SPEF=$(TOP_BUILD)/final/$$corner.spef VIEW_DIR=$(TOP_VIEW_DIR) \
+	           $(TOP_LAYOUT) $(TOP_FLOW)/views.tcl || exit 1; \
+	done
+
 # Hold the routed top's keep-out free of cells and of wires on the blocked layers
 check-keepout-hjp_top: final-hjp_top
 	python3 $(TOP_FLOW)/keepout.py --def $(TOP_BUILD)/final/final.def --areas $(TOP_BUILD)/floorplan/areas.txt \
