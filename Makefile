@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/hjp_top/top.mk
 -include tools/netsim.mk
 -include mk/targets.mk mk/netsim.mk mk/flat.mk mk/equiv.mk
+-include mk/handoff.mk
 
 .PHONY: help ci lock model bench signoff handoff views clean-signoff
 
@@ -101,26 +102,6 @@ signoff: layout-hjp_partition layout-hjp_top
 	done; \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
-
-# Collect the hand-off views of every level
-HANDOFF := $(BUILD)/handoff
-handoff: layout-hjp_partition layout-hjp_top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/hjp_partition $(HANDOFF)/hjp_top
-	cp $(BUILD)/hjp_partition/final/final.gds $(HANDOFF)/hjp_partition/hjp_partition.gds
-	cp $(BUILD)/hjp_partition/final/hjp_partition.lef $(HANDOFF)/hjp_partition/
-	cp $(BUILD)/hjp_partition/views/hjp_partition_*.lib $(HANDOFF)/hjp_partition/
-	cp $(BUILD)/hjp_partition/final/final.v $(HANDOFF)/hjp_partition/hjp_partition.v
-	for corner in slow typical fast; do \
-	    cp $(BUILD)/hjp_partition/final/$$corner.spef $(HANDOFF)/hjp_partition/hjp_partition_$$corner.spef; \
-	    cp $(BUILD)/hjp_top/final/$$corner.spef $(HANDOFF)/hjp_top/hjp_top_$$corner.spef; \
-	done
-	cp constraints/hjp_partition.sdc $(HANDOFF)/hjp_partition/
-	cp $(BUILD)/hjp_top/final/final.gds $(HANDOFF)/hjp_top/hjp_top.gds
-	cp $(BUILD)/hjp_top/final/final.v $(HANDOFF)/hjp_top/hjp_top.v
-	cp constraints/hjp_top.sdc $(HANDOFF)/hjp_top/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
-	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
 
 # Prove the placed netlist of a level equal to its RTL
 equiv-%: place-%

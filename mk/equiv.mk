@@ -43,11 +43,14 @@ EQUIV_FINAL_BAD_PORT_hjp_top ?= apb_prdata[0]
 
 .PHONY: equiv-final-hjp_partition equiv-final-hjp_top equiv-final-bad-hjp_partition equiv-final-bad-hjp_top
 
+# One level's proof, without the layout targets: $(1) is the level.
+equiv_final = /usr/bin/time -f "equiv-final: $(1) took %e s, %M kB at most" \
+    $(EQUIV_FINAL_$(1)) --work $(EQUIV_FINAL_DIR)/$(1) $(1) $(EQUIV_FINAL_NETLIST_$(1)) $(EQUIV_FINAL_STAGES_$(1))
+
 equiv-final-hjp_partition: final-hjp_partition
 equiv-final-hjp_top: final-hjp_top
 equiv-final-hjp_partition equiv-final-hjp_top: equiv-final-%:
-	@/usr/bin/time -f "equiv-final: $* took %e s, %M kB at most" \
-	    $(EQUIV_FINAL_$*) --work $(EQUIV_FINAL_DIR)/$* $* $(EQUIV_FINAL_NETLIST_$*) $(EQUIV_FINAL_STAGES_$*)
+	@$(call equiv_final,$*)
 
 equiv-final-bad-hjp_partition: final-hjp_partition
 equiv-final-bad-hjp_top: final-hjp_top
