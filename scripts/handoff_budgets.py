@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Top registers on each side of the partition ports, by orientation."""
+"""Top context of the partition budgets"""
 import argparse
 import collections
 import csv

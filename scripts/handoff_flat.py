@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flat netlist of the subsystem from the proven netlists of both levels, and its check."""
+"""Flat netlist of the subsystem"""
 import argparse
 import hashlib
 import pathlib

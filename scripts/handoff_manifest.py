@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checksums of every hand-off file and the commit it was built from."""
+"""Hand-off manifest"""
 import argparse
 import hashlib
 import pathlib

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stand-alone SDC check: no helper left, and the same slack as the original."""
+"""Stand-alone SDC check"""
 import argparse
 import re
 import subprocess

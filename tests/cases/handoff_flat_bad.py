@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of the flat netlist with a changed gate and with an unproven module."""
+"""Bad flat netlists"""
 import hashlib
 import pathlib
 import re

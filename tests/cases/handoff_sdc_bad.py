@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of a stand-alone SDC that sources the helper or moves the input budgets."""
+"""Bad stand-alone SDC files"""
 import pathlib
 import re
 import sys
