@@ -129,12 +129,13 @@ handoff-sdc-bad: handoff-sdc-hjp_partition-func-fast
 	    echo "handoff-sdc-bad: both bad files failed, as they must"
 
 # Give the partition budgets with the top registers on each side, by orientation
-handoff-budgets: $(HANDOFF_CELLS)
+handoff-budgets: $(HANDOFF_CELLS) handoff-sdc-hjp_partition-func-slow
 	@mkdir -p $(HANDOFF)/budgets
 	cp constraints/hjp_partition.sdc $(HANDOFF)/budgets/
 	python3 scripts/handoff_budgets.py --top-netlist $(HANDOFF_FINAL_hjp_top)/final.v \
 	    --top-def $(HANDOFF_FINAL_hjp_top)/final.def --partition-netlist $(HANDOFF_FINAL_hjp_partition)/final.v \
-	    --models $(HANDOFF_MODELS) --plan doc/plan.rst --copy-to $(HANDOFF)/budgets \
+	    --models $(HANDOFF_MODELS) --sdc $(HANDOFF_WORK)/sdc/hjp_partition_func_slow.sdc \
+	    --plan doc/plan.rst --copy-to $(HANDOFF)/budgets \
 	    --csv $(HANDOFF)/budgets/top_context.csv --rst $(HANDOFF)/budgets/top_context.rst
 
 # Trace the scan chains and the BIST map from the final netlists
