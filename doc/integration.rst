@@ -292,6 +292,8 @@ and the scan outputs left out. The hand-off checks that the file holds
 exactly those two modules, each identical to the proven netlist, and that
 every other master is a kit cell or an SRAM macro.
 
-The partition budgets are those of the partition's constraints, which hold
-for both orientations. The plan's section Port budgets names no table of
-its own yet.
+The partition budgets are those of the partition's constraints, one set
+for both orientations. The budget folder also holds the table that the
+plan's section Port budgets names, where it names one, and for each
+orientation the top's registers on each side of every port group beside
+the group's budget.
