@@ -55,6 +55,12 @@ if {$mode eq "bist"} {
 # repairs see the BIST legs into the macros as well as the functional ones. Timing the
 # whole scan_en tree at the functional period would cost far more than it gains, and the
 # shift links are held by the same hold checks in every mode.
+if {$mode eq "flow" && !([info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS))} {
+    # Paths that start at bist_en itself are left to the sign-off modes, which hold it
+    # constant. Timed at the functional period, its fan-out into every bank's data select
+    # took the repair's buffers ahead of real paths (runs/r13).
+    set_false_path -from [get_ports bist_en]
+}
 
 # drivers and loads at the ports
 # The neighbours are the top's stations and registers beside the spine edge. Views for the
@@ -67,45 +73,49 @@ set_load 10 [all_outputs]
 
 # port budgets
 # Every port is registered next to the spine edge on both sides, so each side of a
-# boundary path is one register, a buffer and a short wire.
+# boundary path is one register, a buffer and a short wire. The least input delays are
+# the earliest arrivals that the top's routed layout gives at FF in both orientations,
+# less 5 ps, and the least output delay on the row data is the hold that the top's
+# capturing registers ask of it (the plan, section Port budgets).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set budget_in 250
 set budget_out 250
 
 # rows in
-set rows_in [get_ports {rin_data[*] rin_mask[*] rin_valid}]
-set_input_delay {*}$outside -max $budget_in $rows_in
-set_input_delay {*}$outside -min 0 $rows_in
+set_input_delay {*}$outside -max $budget_in [get_ports {rin_data[*] rin_mask[*] rin_valid}]
+set_input_delay {*}$outside -min 15 [get_ports {rin_data[*] rin_mask[*]}]
+set_input_delay {*}$outside -min 30 [get_ports rin_valid]
 set_output_delay {*}$outside -max $budget_out [get_ports rin_credit]
 set_output_delay {*}$outside -min 0 [get_ports rin_credit]
 
 # rows out
 set rows_out [get_ports {rout_data[*] rout_mask[*] rout_valid}]
 set_output_delay {*}$outside -max $budget_out $rows_out
-set_output_delay {*}$outside -min 0 $rows_out
+set_output_delay {*}$outside -min 0 [get_ports {rout_mask[*] rout_valid}]
+set_output_delay {*}$outside -min -25 [get_ports {rout_data[*]}]
 set_input_delay {*}$outside -max $budget_in [get_ports rout_credit]
-set_input_delay {*}$outside -min 0 [get_ports rout_credit]
+set_input_delay {*}$outside -min 25 [get_ports rout_credit]
 
 # table load
-set table_in [get_ports {tl_data[*] tl_valid}]
-set_input_delay {*}$outside -max $budget_in $table_in
-set_input_delay {*}$outside -min 0 $table_in
+set_input_delay {*}$outside -max $budget_in [get_ports {tl_data[*] tl_valid}]
+set_input_delay {*}$outside -min 10 [get_ports {tl_data[*]}]
+set_input_delay {*}$outside -min 20 [get_ports tl_valid]
 set_output_delay {*}$outside -max $budget_out [get_ports tl_ready]
 set_output_delay {*}$outside -min 0 [get_ports tl_ready]
 
 # reset, configuration and status
 set control_in [get_ports {core_rst_n cfg_key_sel[*] cfg_slot_sel[*] cfg_hash_mult[*] cfg_age_limit[*] cfg_flush_cycles[*]}]
 set_input_delay {*}$outside -max $budget_in $control_in
-set_input_delay {*}$outside -min 0 $control_in
+set_input_delay {*}$outside -min 10 $control_in
 set status_out [get_ports {sts_idle sts_ready sts_bist_map[*]}]
 set_output_delay {*}$outside -max $budget_out $status_out
 set_output_delay {*}$outside -min 0 $status_out
 
 # BIST
-set bist_in [get_ports {bist_en bist_start}]
-set_input_delay {*}$outside -max $budget_in $bist_in
-set_input_delay {*}$outside -min 0 $bist_in
+set_input_delay {*}$outside -max $budget_in [get_ports {bist_en bist_start}]
+set_input_delay {*}$outside -min 10 [get_ports bist_en]
+set_input_delay {*}$outside -min 35 [get_ports bist_start]
 set bist_out [get_ports {bist_done bist_fail}]
 set_output_delay {*}$outside -max $budget_out $bist_out
 set_output_delay {*}$outside -min 0 $bist_out

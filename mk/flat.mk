@@ -110,3 +110,21 @@ flat-timing-bad: $(FLAT_ESTIMATE_TARGET)
 	@$(call flat_expect_failure,top,top_net_missing,FLAT_TOP_SPEF=$(FLAT_BAD_DIR)/top_net_missing.spef,drivers with loads have no wires)
 	@$(call flat_expect_failure,flat,flat_no_spef,FLAT_PART_SPEF=$(FLAT_BAD_DIR)/missing.spef,FLAT_PART_SPEF names no file)
 	@$(call flat_expect_failure,flat,flat_unlinked,FLAT_PART_NETLIST=$(FLAT_BAD_DIR)/unlinked.v,unlinked instances of $(FLAT_BLOCK))
+
+# Port budgets of the partition as the top's routed layout gives them, at the fast corner
+# for hold and the slow one for setup, in func
+FLAT_PART_CLOCKS ?= $(FLAT_PART_FINAL)/reports/clock_tree.rpt
+flat_part_mean = $$(awk '$$1 == "$(1)" {print $$4}' $(FLAT_PART_CLOCKS))
+
+.PHONY: port-budgets
+port-budgets:
+	@test -s $(FLAT_PART_CLOCKS) || { echo "port-budgets: no partition clock report $(FLAT_PART_CLOCKS)"; exit 1; }
+	@$(foreach corner,fast slow,\
+	    mean=$(call flat_part_mean,$(corner)); \
+	    test -n "$$mean" || { echo "port-budgets: no $(corner) mean insertion in $(FLAT_PART_CLOCKS)"; exit 1; }; \
+	    echo "port-budgets: partition mean insertion $$mean ps at $(corner)"; \
+	    rm -f $(FLAT_DIR)/budgets_$(corner)/budgets.tsv; \
+	    ( $(call flat_session,top,$(corner),func,$(FLAT_DIR)/budgets_$(corner),FLAT_PART_MEAN=$$mean FLAT_CHECKS=) ) || exit 1; \
+	    test -s $(FLAT_DIR)/budgets_$(corner)/budgets.tsv || { echo "port-budgets: no budgets at $(corner)"; exit 1; };) true
+	python3 scripts/port_budget_table.py --fast $(FLAT_DIR)/budgets_fast/budgets.tsv \
+	    --slow $(FLAT_DIR)/budgets_slow/budgets.tsv --out $(FLAT_DIR)/port_budgets.rst

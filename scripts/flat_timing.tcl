@@ -278,3 +278,59 @@ foreach mode $modes {
 }
 close $results
 progress "results in $out/results.tsv"
+
+# measure the partition port budgets from the top's side
+# Each partition pin's arrival and slack are taken against the mean clock arrival at the
+# partition's registers, which is the arrival at its clock pin plus the partition's own
+# mean insertion at this corner (FLAT_PART_MEAN, from its clock report).
+if {$scope eq "top" && [info exists ::env(FLAT_PART_MEAN)] && $::env(FLAT_PART_MEAN) ne ""} {
+    set insertion $::env(FLAT_PART_MEAN)
+    set mode [lindex $modes 0]
+    set period [get_property [lindex [all_clocks] 0] period]
+    set budgets [open $out/budgets.tsv w]
+    puts $budgets "instance\torientation\tpin\tdirection\tmean\tarrival_min\tarrival_max\tslack_min\tslack_max\tbudget_min\tbudget_max"
+    foreach inst $partitions {
+        set clock_pin [get_pins $inst/core_clk]
+        set clock_early [get_property $clock_pin arrival_min_rise]
+        set clock_late [get_property $clock_pin arrival_max_rise]
+        set mean [expr {($clock_early + $clock_late) / 2 + $insertion}]
+        foreach pin [get_pins $inst/*] {
+            set name [get_property $pin lib_pin_name]
+            if {$name eq "core_clk"} continue
+            set direction [get_property $pin direction]
+            set values {}
+            foreach property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall slack_min slack_max} {
+                set value [get_property $pin $property]
+                dict set values $property [expr {$value eq "" || abs($value) > 1e9 ? "" : $value}]
+            }
+            set early [lmap key {arrival_min_rise arrival_min_fall} {
+                expr {[dict get $values $key] eq "" ? [continue] : [dict get $values $key]}
+            }]
+            set late [lmap key {arrival_max_rise arrival_max_fall} {
+                expr {[dict get $values $key] eq "" ? [continue] : [dict get $values $key]}
+            }]
+            if {![llength $early] || ![llength $late]} {
+                puts $budgets "$inst\t[dict get $orientation $inst]\t$name\t$direction\t[format %.1f $mean]\t\t\t\t\t\t"
+                continue
+            }
+            set early [tcl::mathfunc::min {*}$early]
+            set late [tcl::mathfunc::max {*}$late]
+            set hold_slack [dict get $values slack_min]
+            set setup_slack [dict get $values slack_max]
+            if {$direction eq "input"} {
+                set budget_min [expr {$early - $mean}]
+                set budget_max [expr {$late - $mean}]
+            } else {
+                set budget_min [expr {$hold_slack eq "" ? "" : $hold_slack - ($early - $mean)}]
+                set budget_max [expr {$setup_slack eq "" ? "" : $period - ($late - $mean) - $setup_slack}]
+            }
+            set row [list $inst [dict get $orientation $inst] $name $direction]
+            foreach value [list $mean $early $late $hold_slack $setup_slack $budget_min $budget_max] {
+                lappend row [expr {$value eq "" ? "" : [format %.1f $value]}]
+            }
+            puts $budgets [join $row \t]
+        }
+    }
+    close $budgets
+    progress "port budgets of $mode in $out/budgets.tsv"
+}

@@ -36,13 +36,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# Port budgets, derived for both orientations in the plan, section Port budgets
+# Port budgets, derived for both orientations in the plan, section Port budgets. The least
+# input delays are the top's earliest arrivals at FF, less 5 ps.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.250]
+input_ns = [0.035, 0.250]
 output_ns = [0.0, 0.250]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "rin_*"
+input_ns = [0.030, 0.250]
+
+[[timing.port]]
+name = "rout_*"
+input_ns = [0.025, 0.250]
+
+[[timing.port]]
+name = "tl_*"
+input_ns = [0.020, 0.250]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.010, 0.250]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.010, 0.250]
+
+[[timing.port]]
+name = "bist_en"
+input_ns = [0.010, 0.250]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "scan_*"
