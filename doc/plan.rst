@@ -431,7 +431,12 @@ Scan
 Every flip-flop is on a scan chain of at most 1,600 flip-flops, and a chain
 never mixes clock domains. Scan ports are declared in the RTL of both
 levels. Scan flip-flops are swapped and stitched by location in the flow,
-and no chain ends on the first stage of a synchronizer. ASAP7's scan
+and no chain ends on the first stage of a synchronizer. In the partition,
+once the clock tree stands, each chain keeps its flip-flops but is stitched
+again so that it takes every clock leaf's flip-flops in one run, in the
+order of the first stitch. Only the links between leaves then see the
+tree's skew in shift: in run r13 they fell from about 13,800 to 1,850, and
+the stitch stage's chain table is replaced by the tree stage's. ASAP7's scan
 flip-flop (SDFHx1) has only an inverted output, so chains invert, and the
 scan chain map records the parity of each chain. No scan flip-flop has an
 asynchronous reset. The few registers with one (the reset synchronizers)
@@ -667,6 +672,71 @@ the south pair, and the control pins of the north pair), which is 33%. The
 south-west strip reaches the spine through about 1,520 tracks (the corridor
 and the 10 um west of the keep-out) with about 470 wires of configuration,
 status, BIST and scan, which is 31%.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each partition port is timed against the mean clock arrival at the
+partition's registers. The budgets are measured on the top's routed layout,
+with the partition as its timing view, by ``make port-budgets``: at each
+partition pin of the four instances the earliest arrival at FF and the
+latest at SS are taken against that instance's mean register arrival (the
+arrival at its clock pin plus the partition's own mean insertion, 204.5 ps
+at FF and 300.2 ps at SS in run r10). For an output the least delay is the
+hold that the top's capturing register asks of it. The east pair is
+mirrored (MY), so each group is measured in both orientations. The whole
+table of run r12 is in runs/r13_port_budgets_r12.rst.
+
+================== ================= ================= ===============
+Port group         Earliest, FF (ps) Latest, SS (ps)   Least delay in
+                   R0 / MY           R0 / MY           the SDC (ps)
+================== ================= ================= ===============
+``rin_data``       +22.2 / +21.7     +323.4 / +291.0   15
+``rin_mask``       +25.9 / +24.2     +209.7 / +243.8   15
+``rin_valid``      +42.6 / +37.6     +217.7 / +211.7   30
+``rout_credit``    +36.9 / +34.5     +227.3 / +209.3   25
+``tl_data``        +21.2 / +18.1     +306.1 / +304.5   10
+``tl_valid``       +33.8 / +29.2     +196.6 / +186.9   20
+``cfg_``           +22.1 / +18.4     +373.1 / +288.4   10
+``core_rst_n``     +22.1 / +29.0     +177.1 / +186.0   10
+``bist_en``        +28.5 / +18.7     +178.5 / +175.8   10
+``bist_start``     +44.8 / +58.1     +276.7 / +264.1   35
+``rout_data`` out  -18.2 / -15.0     +308.9 / +344.5   -25
+================== ================= ================= ===============
+
+The least input delay of each group is its earliest arrival in either
+orientation, less 5 ps for the tree's and the top's changes, rounded down
+to 5 ps. Before run r13 every least delay was 0, which asked the partition
+to pad each input for the whole spread of its port registers' clock; about
+4,000 of the 25,000 hold cells sat on ``rin_data``. The other outputs ask
+for no hold at the top (their least delays measure +6 to +89 ps) and keep 0.
+
+The latest arrivals disagree with the budget of 250 ps in the SDC. The
+top's station and load-distributor registers are clocked about 48 ps after
+the partitions' mean, and their outputs reach the partition pins through
+an x1 inverter and an x2 buffer, so ``rin_data`` arrives up to 323 ps and
+``tl_data`` up to 306 ps after the mean, and ``rout_data`` needs its data
+345 ps before the next edge at the worst station. Each level passes alone
+because the top is timed with the partition's view, which shows the short
+path behind each pin, and gains about 29 ps of common clock path that the
+partition's own check does not see. Flat timing of run r12 still missed
+setup by 4.4 ps. The budgets are brought into agreement from the top's
+side: its launching and capturing registers must be clocked at the
+partitions' mean and drive the pins with sized buffers, so that the
+latest arrival stays within 250 ps. Until that is done, flat timing is the
+check of these paths.
+
+Outline
+~~~~~~~
+
+The core is sized from the synthesized cells, with flip-flops counted as
+their scan twins, 13% added for the clock tree, the repairs and the hold
+cells, and the macros, at 62%. In the routed layout of run r10 the tree,
+the repairs and about 27,000 hold cells (1,809 um2) had added 25% to the
+synthesized 13,361 um2, which put the core at 66.65%. The locked outline
+of 77,000 um2 allows 13% at 62%. With the chains ordered by clock leaf and
+the input budgets above, the hold cells fall to about 5,000 after the tree
+(345 um2), which is what makes the 13% reachable.
 
 Area
 ~~~~

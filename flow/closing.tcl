@@ -191,3 +191,19 @@ proc marker_count {report} {
     close $in
     return $markers
 }
+
+# Repair the scan enable's design rules with its case analysis lifted.
+# The flow's constraints hold scan_en at 0, so its tree has no slew to repair and keeps
+# whatever load the later stages put on it (595 ps on two branches in runs/r11). Its
+# timing stays out of the repair by a false path, and the constant returns after.
+proc repair_scan_enable {} {
+    global place
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    set_false_path -from $scan_enable
+    set place(repair_options) {}
+    run_hook repair_options
+    repair_design {*}$place(repair_options) -slew_margin $place(repair_slew_margin) -cap_margin $place(repair_cap_margin)
+    unset_path_exceptions -from $scan_enable
+    set_case_analysis 0 $scan_enable
+}

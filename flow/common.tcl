@@ -85,6 +85,9 @@ proc report_cells {file} {
     set flops 0
     set macros 0
     set total 0
+    set hold_cells 0
+    set hold_area 0.0
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} {
@@ -93,6 +96,12 @@ proc report_cells {file} {
         }
         set name [$master getName]
         incr total
+
+        # count hold repair's cells, named hold* by the repair or delay cells
+        if {[string match hold* [$inst getName]] || [string match HB* $name]} {
+            incr hold_cells
+            set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+        }
         if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
             dict incr counts $flavour
         } else {
@@ -104,6 +113,7 @@ proc report_cells {file} {
     }
     set out [open $file w]
     puts $out [format "cells %d (and %d macros), flip-flops %d" $total $macros $flops]
+    puts $out [format "hold cells %d, %.1f um2" $hold_cells $hold_area]
     foreach {flavour label} {L LVT R RVT SL SLVT other other} {
         set count [dict get $counts $flavour]
         puts $out [format "%-5s %7d %5.1f%%" $label $count [expr {100.0 * $count / max($total, 1)}]]

@@ -131,13 +131,17 @@ foreach hang $hangs {
 }
 close $hung
 
+# order the scan chains by clock leaf
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # time against the tree
 load_tree_constraints
 estimate_parasitics -placement
 report_clock_tree core_clk $reports/clock_tree.rpt
 report_corner_slack $reports/slack_tree.rpt
 
-# repair setup, then hold away from the selects
+# repair the scan enable's tree, setup, then hold away from the selects
+repair_scan_enable
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_hold_off_selects $cts(hold_margin) $cts(hold_buffer_percent) $reports/select_nets.rpt
 

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
         set cells [expr {$cells + $area}]
     }
 }
-set core_area [expr {($cells + $macros) / $floorplan(utilization)}]
+set core_area [expr {($cells * (1 + $floorplan(growth)) + $macros) / $floorplan(utilization)}]
 set site ""
 foreach lib [[ord::get_db] getLibs] {
     if {$site eq "NULL" || $site eq ""} {
@@ -41,8 +41,8 @@ set row_height [expr {double([$site getHeight]) / $unit}]
 # fit the core to the level's macros
 source $::env(FLOW_DIR)/$floorplan(macro_script)
 lassign [size_core $core_area $site_width $row_height] core_width core_height
-puts [format "Floorplan: cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um" \
-    $cells $macros $core_width $core_height]
+puts [format "Floorplan: cells %.1f um2 with scan flops, %.0f%% more for the tree and repairs, macros %.1f um2, core %.2f x %.2f um" \
+    $cells [expr {100 * $floorplan(growth)}] $macros $core_width $core_height]
 
 # make die, rows and tracks
 set margin $floorplan(core_margin)

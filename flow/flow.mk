@@ -102,10 +102,11 @@ FLOW_CLOSING_ENV_$(1) = $$(FLOW_ENV_$(1)) CLOCK_REPORT=scripts/clock_report.tcl 
 
 cts-$(1): place-$(1)
 	@$$(FLOW_STAGE) $$(BUILD_$(1))/cts \
-	    --in $$(BUILD_$(1))/place/placed.odb $$(FLOW_INPUTS_$(1)) $$(FLOW_CLOSING_SHARED) flow/cts.tcl \
-	    --out $$(BUILD_$(1))/cts/cts.odb \
+	    --in $$(BUILD_$(1))/place/placed.odb $$(BUILD_$(1))/stitch/chains.tsv $$(FLOW_INPUTS_$(1)) \
+	         $$(FLOW_CLOSING_SHARED) flow/scan_restitch.tcl flow/cts.tcl \
+	    --out $$(BUILD_$(1))/cts/cts.odb $$(BUILD_$(1))/cts/chains.tsv \
 	    -- $$(FLOW_CLOSING_ENV_$(1)) STAGE_DIR=$$(BUILD_$(1))/cts INPUT_DB=$$(BUILD_$(1))/place/placed.odb \
-	       $$(LAYOUT) flow/cts.tcl
+	       SCAN_CHAINS=$$(BUILD_$(1))/stitch/chains.tsv $$(LAYOUT) flow/cts.tcl
 
 route-$(1): cts-$(1)
 	@$$(FLOW_STAGE) $$(BUILD_$(1))/route \

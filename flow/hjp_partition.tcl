@@ -1,7 +1,10 @@
 # Hash-probe partition layout settings
 
 # floorplan
+# The core is sized for 62% once the clock tree, repair and hold cells have joined the
+# synthesized cells, which the plan puts at 13% of their area (section Outline).
 set floorplan(utilization) 0.62
+set floorplan(growth) 0.13
 set floorplan(aspect) 1.25
 set floorplan(core_margin) 1.08
 set floorplan(macro_script) partition_macros.tcl
@@ -31,13 +34,14 @@ set floorplan(strip_width) 45.0
 set floorplan(strip_share) 0.5
 set floorplan(band_min) 40.0
 
-# row port registers in a strip along the spine edge
-# Only the row ports are held there, beside the row pipeline. Table-load,
-# configuration and status registers stay with the logic that they feed or read,
-# which is spread over the banks, and the budget leaves room for the wire to the edge.
+# port registers in a strip along the spine edge
+# The row and table-load ports are held there. The table-load data register missed setup
+# through a long wire from its pins (runs/r11), so it sits at them, and its own fan-out
+# takes the wire within the cycle. Configuration and status registers stay with the logic
+# that they feed or read, which is spread over the banks.
 set floorplan(port_strip) 20.0
 set floorplan(port_strip_fanout) 4
-set floorplan(port_strip_ports) {rin_* rout_*}
+set floorplan(port_strip_ports) {rin_* rout_* tl_*}
 
 # keep-outs, as {x0 y0 x1 y1} in the level's own frame
 set floorplan(keepouts) {}

@@ -21,6 +21,7 @@ report_clock_tree core_clk $reports/clock_tree_global.rpt
 # repair timing on the global routes
 global_route -start_incremental
 repair_design -slew_margin $place(repair_slew_margin) -cap_margin $place(repair_cap_margin)
+repair_scan_enable
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_hold_off_selects $route(hold_margin) $cts(hold_buffer_percent) $reports/select_nets.rpt
 detailed_placement
@@ -35,6 +36,20 @@ foreach scene [sta::scenes] {
     if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 0} {
         global_route -start_incremental
         repair_hold_off_selects $route(hold_margin) $cts(hold_buffer_percent) $reports/select_nets_again.rpt
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        break
+    }
+}
+
+# repair setup once more on the updated routes
+# The update can detour nets that the repair had just sized, which left one port
+# register's net 400 ps late in runs/r13, so setup is judged again with the new routes.
+foreach scene [sta::scenes] {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $route(setup_gate)} {
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $route(setup_margin)
         detailed_placement
         global_route -end_incremental
         estimate_parasitics -global_routing

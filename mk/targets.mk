@@ -11,7 +11,7 @@ TARGETS_PART_DIR ?= $(BUILD_hjp_partition)/final
 TARGETS_PART_DEF ?= $(TARGETS_PART_DIR)/final.def
 TARGETS_PART_SPEF ?= $(TARGETS_PART_DIR)/slow.spef
 TARGETS_PART_LEF ?= $(TARGETS_PART_DIR)/hjp_partition.lef
-TARGETS_PART_CHAINS ?= $(BUILD_hjp_partition)/stitch/chains.tsv
+TARGETS_PART_CHAINS ?= $(BUILD_hjp_partition)/cts/chains.tsv
 TARGETS_PART_SDC ?= constraints/hjp_partition.sdc
 
 # The top's final design, the partition abstract that it was built with, and its chains

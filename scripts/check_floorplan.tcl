@@ -8,6 +8,8 @@ source $root/flow/$level.tcl
 
 # targets of the specification by level
 # Utilization is held to the target within the tolerance, in points of percent.
+# The placed design lacks the clock tree and hold cells, which the floorplan sizes for, so
+# it is held within three points; the target check holds the final layout within one.
 set targets(hjp_partition) {utilization 62.0 tolerance 3.0 chains 18 chain_max 1600 edge east}
 set targets(hjp_top) {utilization 0 tolerance 100 chains 10 chain_max 1600 edge none}
 set target $targets($level)

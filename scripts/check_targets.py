@@ -19,8 +19,8 @@ ROOT = Path(__file__).resolve().parent.parent
 # targets of the specification
 SLVT_MAX_PCT = 28.0
 UTILIZATION_PCT = 62.0
-# Utilization is held within this many points of the target, as in the placed check.
-UTILIZATION_TOLERANCE = 3.0
+# The final layout, with the tree and the hold cells, is held within one point of the target.
+UTILIZATION_TOLERANCE = 1.0
 CHANNEL_MAX = 10.0
 KEEPOUT_LAYERS = {f"M{number}" for number in range(1, 8)}
 CHAIN_MAX = 1600
