@@ -15,6 +15,14 @@ foreach name $held_nets {
 }
 unset_dont_use $cts(hold_cells)
 
+# lift the scan enable's constant, so that its tree's slew is repaired too
+# Its paths stay untimed by a false path.
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+    set_false_path -from $scan_enable
+}
+
 # repair on extracted wires, route again and undo rounds that lose
 repair_routed_timing -rounds $route(routed_repair_rounds) -setup_margin $route(routed_setup_margin) \
     -hold_margin $route(routed_hold_margin) \
@@ -22,6 +30,10 @@ repair_routed_timing -rounds $route(routed_repair_rounds) -setup_margin $route(r
     -route_args [list -output_drc $reports/drc.rpt -bottom_routing_layer $routing(min_layer) \
         -top_routing_layer $routing(max_layer)]
 
+if {[llength $scan_enable]} {
+    unset_path_exceptions -from $scan_enable
+    set_case_analysis 0 $scan_enable
+}
 set_dont_use $cts(hold_cells)
 foreach name $held_nets {
     unset_dont_touch [get_nets $name]
