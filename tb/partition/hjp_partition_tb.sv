@@ -650,9 +650,10 @@ module hjp_partition_tb;
   function automatic void post_reset_check();
     case (post_state)
       POST_RESET: begin
-        release_edge = now();
-        post_state   = POST_CLEAR;
-        announce     = 0;
+        release_edge   = now();
+        post_state     = POST_CLEAR;
+        announce       = 0;
+        idle_low_until = now() + CLEAR_CYCLES - 6;
         if (rin_credit !== 1'b0 || sts_ready !== 1'b0)
           bench_error($sformatf("post-reset: rin_credit %b sts_ready %b at release", rin_credit, sts_ready));
       end
@@ -1808,6 +1809,76 @@ module hjp_partition_tb;
     cfg_age_limit = 12'd256;
   endtask
 
+  // Reset in each cycle of a load frame. The source abandons the frame and
+  // starts again with a header once the clear is over. Every third time it
+  // sends the same frame again, otherwise a frame for another bank, and
+  // rows keyed by the cut frame must then drop.
+  task automatic frame_reset_sweep();
+    word_t cut [$];
+    word_t again [$];
+    row_t  rows [4];
+    logic [31:0] cut_keys [$];
+    logic [31:0] again_keys [$];
+    int span;
+    int cut_frames;
+    cut_frames = 0;
+    u_tl.gap_max = 1;
+    cut.delete();
+    stim.make_fill(9, 30, 6, cut);
+    load(cut);
+    span = int'(u_tl.take_cycle[$] - u_tl.offer_cycle[0]) + 4;
+    bench_note($sformatf("reset in each of %0d cycles of a %0d-word frame", span + 1, cut.size()));
+    for (int offset = 0; offset <= span; offset++) begin
+      int bank;
+      bank = (offset * 7) % 16;
+      stim.forget_keys();
+      cut.delete();
+      stim.make_fill(bank, 8 * offset, 6, cut);
+      cut_keys = stim.hit_keys;
+      u_tl.gap_max = offset % 2;
+      fork
+        u_tl.send_frame(cut);
+        begin
+          wait (tl_valid === 1'b1);
+          repeat (offset) @(posedge core_clk);
+          reset_dut(RESET_CYCLES);
+        end
+      join
+      if (!u_tl.aborted && u_tl.take_cycle.size() != cut.size())
+        bench_error($sformatf("frame sweep %0d: frame neither taken nor abandoned", offset));
+      if (u_tl.aborted)
+        cut_frames++;
+
+      // start again with a header
+      if (offset % 3 == 0) begin
+        again = cut;
+        again_keys = cut_keys;
+      end else begin
+        again.delete();
+        stim.make_fill((bank + 5) % 16, 8 * offset, 6, again);
+        again_keys = stim.hit_keys;
+      end
+      load(again);
+      if (u_tl.take_cycle[0] - release_edge < CLEAR_CYCLES)
+        bench_error($sformatf("frame sweep %0d: header taken %0d cycles after the reset", offset,
+                              u_tl.take_cycle[0] - release_edge));
+      start_link(64);
+      for (int beat = 0; beat < 3; beat++) begin
+        for (int r = 0; r < 4; r++)
+          rows[r] = stim.make_row(again_keys[(4 * beat + r) % again_keys.size()]);
+        stim.send_beat(rows, 4'b1111);
+        for (int r = 0; r < 4; r++)
+          rows[r] = stim.make_row(cut_keys[(4 * beat + r + 1) % cut_keys.size()]);
+        stim.send_beat(rows, 4'b1111);
+      end
+      drain(2000);
+    end
+    bench_note($sformatf("frame sweep: %0d of %0d frames cut by the reset", cut_frames, span + 1));
+    if (cut_frames == 0)
+      bench_error("bench: the frame sweep cut no frame");
+    u_tl.gap_max = 1;
+  endtask
+
   // Run reset: a reset in mid-traffic and one during the post-reset clear
   task automatic test_reset();
     word_t words [$];
@@ -1881,6 +1952,8 @@ module hjp_partition_tb;
       start_link(64);
       fill_table(4);
     end
+
+    frame_reset_sweep();
 
     bench_note("reset during the post-reset clear");
     u_source.send_in_reset = 1'b1;
