@@ -83,7 +83,8 @@
       "+test=rout_link",
       "+test=reset_core_apb",
       "+test=reset_apb",
-      "+test=reset_traffic"
+      "+test=reset_traffic",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/interface.rst",

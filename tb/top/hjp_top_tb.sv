@@ -37,6 +37,8 @@ module hjp_top_tb;
   localparam int APB_TIMEOUT    = 200;
   localparam int CFG_SETTLE     = 4;
   localparam int CORE_UP_EDGE   = 4;
+  localparam int APB_RESET_EDGES = 2;
+  localparam real SLOW_CORE_NS  = 5.0;
 
   // ports
   logic          core_clk;
@@ -2434,6 +2436,434 @@ module hjp_top_tb;
     probe_rout_credits("reset_traffic");
   endtask
 
+  // Assert core_rst_n for a number of rising edges from a falling edge.
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge core_clk);
+    u_core_clock.rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    u_core_clock.rst_n = 1'b1;
+  endtask
+
+  // Assert apb_presetn across exactly two rising edges of apb_pclk.
+  task automatic apb_reset_pulse();
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (APB_RESET_EDGES) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+  endtask
+
+  // Write a register and mirror it in the shadows and the model.
+  task automatic set_register(input int p, input int offset, input logic [31:0] value);
+    shadow_write(p, offset, value, 4'hF);
+    reg_write(part_addr(p, offset), value);
+    stimulus.set_cfg(p, int'(shadow_key[p]), int'(shadow_slot[p]), shadow_mult[p]);
+  endtask
+
+  // Rows whose key in every field is one key of a broadcast frame.
+  function automatic beat_data_t frame_beat(word_t words [$], int first_word);
+    row_t rows [4];
+    for (int r = 0; r < 4; r++) begin
+      logic [31:0] key;
+      key = words[1 + (first_word + r) % (words.size() - 1)][31:0];
+      rows[r] = stimulus.random_row();
+      for (int field = 0; field < 4; field++)
+        rows[r][32 + 32 * field +: 32] = key;
+    end
+    return stimulus.make_beat(rows, 4'b1111, 1'b0);
+  endfunction
+
+  // Core reset in each cycle of a table-load frame. The load source
+  // abandons the frame and starts again with a header after the clear, and
+  // only the frame sent after the reset may be in the tables.
+  task automatic frame_reset_sweep();
+    word_t cut [$];
+    word_t again [$];
+    int span;
+    int cut_frames;
+    cut_frames = 0;
+    u_tl.gap_max = 1;
+    stimulus.write_frame(cut, 4, 3, 100, 8, 0, 0);
+    send_frame(cut, 1);
+    stimulus.apply_frame(cut);
+    span = int'(u_tl.take_cycle[$] - u_tl.offer_cycle[0]) + 10;
+    note($sformatf("frame reset sweep over %0d cycles of a %0d-word frame", span, cut.size()));
+    for (int offset = 0; offset <= span; offset++) begin
+      int bank;
+      int bucket;
+      bank = offset % 16;
+      bucket = (16 * offset) % 256;
+      stimulus.write_frame(cut, offset % 5, bank, bucket, 8, 0, 2 + offset % 4);
+      fork
+        send_frame(cut, offset % 2);
+        begin
+          wait (tl_valid === 1'b1);
+          repeat (offset) @(posedge core_clk);
+          core_reset_pulse(RESET_CYCLES);
+        end
+      join
+      if (!u_tl.aborted && u_tl.take_cycle.size() != cut.size())
+        error($sformatf("frame sweep %0d: frame neither taken nor abandoned", offset));
+      if (u_tl.aborted)
+        cut_frames++;
+      wait_ready($sformatf("frame sweep %0d", offset));
+
+      // start again with a header: the same buckets with other attributes
+      again = cut;
+      again[0] = ref_make_header(0, 4, bank, bucket, 8);
+      for (int w = 1; w < again.size(); w++) begin
+        again[w][63:32]  = again[w][63:32] ^ 32'h0F0F_0F0E;
+        again[w][127:96] = again[w][127:96] ^ 32'h3C3C_3C3C;
+      end
+      if (offset % 3 == 0) begin
+        load_frame(again, offset % 3);
+        for (int beat = 0; beat < 4; beat++)
+          u_source.push(frame_beat(again, 2 * beat), 4'b1111);
+      end else begin
+        // a different bank: rows keyed by the cut frame must drop
+        again[0] = ref_make_header(0, 4, (bank + 5) % 16, bucket, 8);
+        for (int w = 1; w < again.size(); w++) begin
+          again[w][31:0]  = ref_key_for(0, (bank + 5) % 16, (bucket + w - 1) % 256, 1);
+          again[w][95:64] = ref_key_for(0, (bank + 5) % 16, (bucket + w - 1) % 256, 2);
+        end
+        load_frame(again, offset % 3);
+        for (int beat = 0; beat < 2; beat++) begin
+          u_source.push(frame_beat(again, 3 * beat), 4'b1111);
+          u_source.push(frame_beat(cut, 3 * beat), 4'b1111);
+        end
+      end
+      drain($sformatf("frame sweep %0d", offset));
+    end
+    note($sformatf("frame sweep: %0d of %0d frames cut by the reset", cut_frames, span + 1));
+    if (cut_frames == 0)
+      error("bench: the frame sweep cut no frame");
+    u_tl.gap_max = 0;
+  endtask
+
+  // Bridge with the core clock at 5 ns, half the APB period. The
+  // acknowledge then falls more than one APB edge after the request, so the
+  // four-phase order, and not the 14:1 clock ratio, keeps accesses apart.
+  // At 6.3 ns and slower an APB reset during a write can leave the bridge a
+  // response behind (+slow_core_ns=N sets the period).
+  task automatic slow_core_bridge();
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    real fast_ns;
+    real slow_ns;
+    fast_ns = u_core_clock.period_ns;
+    slow_ns = SLOW_CORE_NS;
+    void'($value$plusargs("slow_core_ns=%f", slow_ns));
+    @(negedge core_clk);
+    u_core_clock.period_ns = slow_ns;
+    note($sformatf("core clock at %0.3f ns", slow_ns));
+    for (int p = 0; p < 4; p++) begin
+      set_register(p, HASH_MULT_OFFSET, 32'h1357_0001 + 32'(p) * 32'h2222_2222);
+      set_register(p, FLUSH_OFFSET, 32'(17 + 40 * p));
+    end
+
+    // back-to-back accesses to registers of different values
+    apb_back_to_back = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      int p;
+      p = i % 4;
+      reg_check(part_addr(p, HASH_MULT_OFFSET), shadow_of(p, HASH_MULT_OFFSET), "slow core: HASH_MULT back to back");
+      reg_check(part_addr((p + 1) % 4, FLUSH_OFFSET), shadow_of((p + 1) % 4, FLUSH_OFFSET), "slow core: FLUSH_CYCLES back to back");
+      if (i % 4 == 3) begin
+        shadow_write(p, AGE_LIMIT_OFFSET, 32'(300 + i), 4'hF);
+        reg_write(part_addr(p, AGE_LIMIT_OFFSET), 32'(300 + i));
+        reg_check(part_addr(p, AGE_LIMIT_OFFSET), shadow_of(p, AGE_LIMIT_OFFSET), "slow core: AGE_LIMIT after a write");
+      end
+    end
+    apb_back_to_back = 1'b0;
+    note("slow core: back-to-back accesses checked");
+
+    // An APB reset at every half nanosecond of a write's first 60 ns, then a
+    // write to another register in the first APB cycle after it. Each write
+    // lands whole or not at all.
+    for (int offset = 0; offset < 120; offset++) begin
+      int p;
+      int q;
+      logic [31:0] old_value;
+      logic [31:0] value;
+      logic [31:0] other;
+      p = offset % 4;
+      q = (p + 2) % 4;
+      old_value = shadow_of(p, HASH_MULT_OFFSET);
+      value = ~old_value | 32'd1;
+      other = ~shadow_of(q, FLUSH_OFFSET) & 32'hFF;
+      fork
+        apb_transfer(1'b1, part_addr(p, HASH_MULT_OFFSET), value, 4'hF, rdata, slverr, completed);
+        begin
+          wait (apb_started);
+          @(posedge apb_pclk);
+          #(0.5 * offset);
+          apb_presetn = 1'b0;
+          repeat (APB_RESET_EDGES) @(posedge apb_pclk);
+          @(negedge apb_pclk);
+          apb_presetn = 1'b1;
+        end
+      join
+      apb_transfer(1'b1, part_addr(q, FLUSH_OFFSET), other, 4'hF, rdata, slverr, completed, 1'b1);
+      if (!completed || slverr)
+        error($sformatf("slow core sweep %0d: write in the first cycle after the APB reset: completed %b pslverr %b",
+                        offset, completed, slverr));
+      shadow_write(q, FLUSH_OFFSET, other, 4'hF);
+      reg_read(part_addr(p, HASH_MULT_OFFSET), rdata);
+      if (rdata !== old_value && rdata !== value)
+        error($sformatf("slow core sweep %0d: HASH_MULT %08h is neither old %08h nor new %08h",
+                        offset, rdata, old_value, value));
+      shadow_write(p, HASH_MULT_OFFSET, rdata, 4'hF);
+      reg_check(part_addr(q, FLUSH_OFFSET), shadow_of(q, FLUSH_OFFSET), "slow core: FLUSH_CYCLES after the APB reset");
+    end
+    note("slow core: APB reset swept over a write");
+    for (int p = 0; p < 4; p++)
+      stimulus.set_cfg(p, int'(shadow_key[p]), int'(shadow_slot[p]), shadow_mult[p]);
+
+    @(negedge core_clk);
+    u_core_clock.period_ns = fast_ns;
+    note($sformatf("core clock back at %0.3f ns", fast_ns));
+  endtask
+
+  // Each reset at its minimum length: alone and together, in mid-traffic,
+  // with an access in the first cycle after it; a core reset in each cycle
+  // of a load frame, and both resets in the core cycles of a write that
+  // reset_apb leaves out; the bridge with a slow core clock.
+  task automatic run_reset_min();
+    word_t words [$];
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    int length;
+    watchdog_cycles = 90000;
+    sink_grant = 48;
+    u_sink.delay_min = 1;
+    u_sink.delay_max = 10;
+
+    // Both resets at their minimum lengths from power-on. They are high from
+    // 10 to 50 ps, so that the synchronizers' edge-sensitive clears see them
+    // fall, as a flop's level-sensitive clear acts from power-on. A random
+    // start may otherwise leave a synchronizer released until its first edge.
+    #0.01;
+    u_core_clock.rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    #0.04;
+    u_core_clock.rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    fork
+      begin
+        repeat (RESET_CYCLES) @(posedge core_clk);
+        @(negedge core_clk);
+        u_core_clock.rst_n = 1'b1;
+      end
+      begin
+        repeat (APB_RESET_EDGES) @(posedge apb_pclk);
+        @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+      end
+    join
+    note("power-on resets at their minimum lengths");
+    wait_ready("power-on at minimum lengths");
+    reg_check(STATUS_ADDR, 32'h3, "STATUS after the shortest power-on");
+    for (int p = 0; p < 4; p++)
+      reg_check(part_addr(p, HASH_MULT_OFFSET), 32'h9E37_79B1, "HASH_MULT after the shortest power-on");
+    load_tables(4);
+    send_traffic(60, 80, 1'b0);
+    drain("after the shortest power-on");
+
+    // core reset alone at its minimum length: rows parked and in flight, a
+    // frame half sent, a write open; a header and a write right after it
+    set_register(1, FLUSH_OFFSET, 32'd3);
+    stimulus.write_frame(words, 2, 9, 40, 60, 0, 0);
+    fork
+      send_traffic(400, 70, 1'b0, 16);
+      begin
+        repeat (120) @(posedge core_clk);
+        u_sink.withhold = 1'b1;
+        repeat (80) @(posedge core_clk);
+        fork
+          send_frame(words, 1);
+        join_none
+        repeat (20) @(posedge core_clk);
+        note($sformatf("core reset of %0d cycles with %0d beats sent, %0d rows out", RESET_CYCLES,
+                       u_source.beats_sent, u_sink.rows));
+        traffic_stop = 1'b1;
+        u_source.send_in_reset = 1'b1;
+        stray_in_reset = 1'b1;
+        fork
+          apb_transfer(1'b1, part_addr(0, KEY_SEL_OFFSET), 32'h3, 4'hF, rdata, slverr, completed);
+          begin
+            wait (apb_started);
+            repeat (5) @(posedge core_clk);
+            core_reset_pulse(RESET_CYCLES);
+          end
+        join
+        u_source.send_in_reset = 1'b0;
+        stray_in_reset = 1'b0;
+        u_sink.withhold = 1'b0;
+      end
+    join
+    traffic_stop = 1'b0;
+    u_source.clear();
+    if (!u_tl.aborted)
+      error("core reset of minimum length: the frame in flight was not abandoned");
+
+    // A write set up on the first APB edge gives pslverr and has no effect,
+    // and a header offered on the first core edge waits for the clear.
+    fork
+      begin
+        @(negedge apb_pclk);
+        first_write_after_reset("core reset of minimum length", 1, FLUSH_OFFSET, 1'b0);
+      end
+      begin
+        stimulus.write_frame(words, 4, 2, 7, 4, 0, 0);
+        load_frame(words, 0);
+      end
+    join
+    if (u_tl.take_cycle[0] - release_cycle < CLEAR_CYCLES)
+      error($sformatf("core reset of minimum length: header taken %0d cycles after the release",
+                      u_tl.take_cycle[0] - release_cycle));
+    wait_ready("after the core reset of minimum length");
+    reg_check(part_addr(0, KEY_SEL_OFFSET), 32'h0, "KEY_SEL after the core reset of minimum length");
+    reg_check(part_addr(1, FLUSH_OFFSET), shadow_of(1, FLUSH_OFFSET), "FLUSH_CYCLES after the core reset of minimum length");
+    load_tables(4);
+    send_traffic(100, 70, 1'b0);
+    drain("after the core reset of minimum length");
+    check_idle("after the core reset of minimum length");
+
+    // APB reset alone at its minimum length, with rows, a frame and a write
+    // in flight; the core must not notice, and the first access after it
+    // completes normally
+    set_register(2, KEY_SEL_OFFSET, 32'(stimulus.key_sel(2)));
+    stimulus.write_frame(words, 3, 4, 200, 30, 3, 2);
+    stimulus.avoid_buckets(3, 4, 200, 30);
+    fork
+      send_traffic(300, 70, 1'b0, 16);
+      begin
+        repeat (60) @(posedge core_clk);
+        fork
+          load_frame(words, 1, 1'b0);
+        join_none
+        fork
+          apb_transfer(1'b1, part_addr(3, AGE_LIMIT_OFFSET), 32'd999, 4'hF, rdata, slverr, completed);
+          begin
+            wait (apb_started);
+            repeat (9) @(posedge core_clk);
+            apb_reset_pulse();
+          end
+        join
+        note($sformatf("APB reset of %0d periods with %0d beats sent", APB_RESET_EDGES, u_source.beats_sent));
+        apb_transfer(1'b0, part_addr(3, AGE_LIMIT_OFFSET), 32'h0, 4'h0, rdata, slverr, completed, 1'b1);
+        if (!completed || slverr)
+          error($sformatf("APB reset of minimum length: read in the first cycle after it: completed %b pslverr %b",
+                          completed, slverr));
+        if (rdata !== shadow_of(3, AGE_LIMIT_OFFSET) && rdata !== 32'd999)
+          error($sformatf("APB reset of minimum length: AGE_LIMIT %08h is neither old nor new", rdata));
+        shadow_write(3, AGE_LIMIT_OFFSET, rdata, 4'hF);
+      end
+    join
+    drain("rows across the APB reset of minimum length");
+    wait_load_guard();
+    stimulus.rebuild_pools();
+    send_traffic(60, 80, 1'b0);
+    drain("after the APB reset of minimum length");
+    check_idle("after the APB reset of minimum length");
+
+    // both resets at their minimum lengths in mid-traffic
+    fork
+      send_traffic(300, 70, 1'b0, 16);
+      begin
+        repeat (150) @(posedge core_clk);
+        traffic_stop = 1'b1;
+        u_source.send_in_reset = 1'b1;
+        fork
+          core_reset_pulse(RESET_CYCLES);
+          begin
+            @(negedge apb_pclk);
+            apb_presetn = 1'b0;
+            repeat (APB_RESET_EDGES) @(posedge apb_pclk);
+            @(negedge apb_pclk);
+            apb_presetn = 1'b1;
+          end
+        join
+        u_source.send_in_reset = 1'b0;
+      end
+    join
+    traffic_stop = 1'b0;
+    u_source.clear();
+    @(negedge apb_pclk);
+    first_write_after_reset("both resets of minimum length", 2, AGE_LIMIT_OFFSET, 1'b0);
+    wait_ready("after both resets of minimum length");
+    load_tables(4);
+    send_traffic(80, 70, 1'b0);
+    drain("after both resets of minimum length");
+
+    // both resets in the core cycles of a write that reset_apb skips
+    apb_transfer(1'b1, part_addr(0, FLUSH_OFFSET), 32'h21, 4'hF, rdata, slverr, completed);
+    length = int'(apb_done_cycle - apb_setup_cycle);
+    shadow_write(0, FLUSH_OFFSET, 32'h21, 4'hF);
+    for (int offset = 0; offset <= length + 16; offset++) begin
+      int p;
+      logic [31:0] value;
+      if (offset % 3 == 0)
+        continue;
+      p = offset % 4;
+      value = ~shadow_of(p, AGE_LIMIT_OFFSET) & 32'hFFF;
+      fork
+        apb_transfer(1'b1, part_addr(p, AGE_LIMIT_OFFSET), value, 4'hF, rdata, slverr, completed);
+        begin
+          wait (apb_started);
+          repeat (offset) @(posedge core_clk);
+          @(negedge core_clk);
+          u_core_clock.rst_n = 1'b0;
+          apb_presetn = 1'b0;
+          repeat (RESET_CYCLES) @(posedge core_clk);
+          @(negedge core_clk);
+          u_core_clock.rst_n = 1'b1;
+          @(negedge apb_pclk);
+          apb_presetn = 1'b1;
+        end
+      join
+      first_write_after_reset($sformatf("both sweep %0d", offset), p, AGE_LIMIT_OFFSET, offset % 6 == 4);
+    end
+    note("both resets swept over the remaining cycles of a write");
+
+    // core reset in each core cycle of a read; the data crosses back
+    wait_ready("before the read sweep");
+    for (int offset = 0; offset <= length + 16; offset++) begin
+      int p;
+      p = offset % 4;
+      fork
+        apb_transfer(1'b0, part_addr(p, HASH_MULT_OFFSET), 32'h0, 4'h0, rdata, slverr, completed);
+        begin
+          wait (apb_started);
+          repeat (offset) @(posedge core_clk);
+          core_reset_pulse(RESET_CYCLES);
+        end
+      join
+      if (!completed)
+        error($sformatf("read sweep %0d: read abandoned without an APB reset", offset));
+      else if (slverr && rdata !== '0)
+        error($sformatf("read sweep %0d: read with pslverr returned %08h", offset, rdata));
+      else if (!slverr && rdata !== shadow_of(p, HASH_MULT_OFFSET) && rdata !== 32'h9E37_79B1)
+        error($sformatf("read sweep %0d: HASH_MULT read %08h, expected %08h", offset, rdata, shadow_of(p, HASH_MULT_OFFSET)));
+      @(negedge apb_pclk);
+      first_write_after_reset($sformatf("read sweep %0d", offset), p, HASH_MULT_OFFSET, 1'b0);
+    end
+    note("core reset swept over a read");
+
+    // frame sweep, then the bridge with a slow core
+    wait_ready("before the frame sweep");
+    frame_reset_sweep();
+    slow_core_bridge();
+    load_tables(4);
+    send_traffic(120, 70, 1'b0);
+    drain("reset_min");
+    check_idle("reset_min");
+    probe_rout_credits("reset_min");
+  endtask
+
   // run selection
 
   initial begin
@@ -2462,6 +2892,7 @@ module hjp_top_tb;
       "reset_core_apb": run_reset_core_apb();
       "reset_apb":      run_reset_apb();
       "reset_traffic":  run_reset_traffic();
+      "reset_min":      run_reset_min();
       default:          error($sformatf("unknown run %s", test_name));
     endcase
     scoreboard.finish();
