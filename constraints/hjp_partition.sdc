@@ -76,14 +76,17 @@ set_load 10 [all_outputs]
 # boundary path is one register, a buffer and a short wire. The least input delays are
 # the earliest arrivals that the top's routed layout gives at FF in both orientations,
 # less 5 ps, and the least output delay on the row data is the hold that the top's
-# capturing registers ask of it (the plan, section Port budgets).
+# capturing registers ask of it. Where the top's latest arrival at SS stays well inside
+# 250 ps, the largest delay is that arrival plus about 10 ps, rounded up to 10 ps (the
+# plan, section Port budgets).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set budget_in 250
 set budget_out 250
 
 # rows in
-set_input_delay {*}$outside -max $budget_in [get_ports {rin_data[*] rin_mask[*] rin_valid}]
+set_input_delay {*}$outside -max $budget_in [get_ports {rin_data[*] rin_mask[*]}]
+set_input_delay {*}$outside -max 230 [get_ports rin_valid]
 set_input_delay {*}$outside -min 15 [get_ports {rin_data[*] rin_mask[*]}]
 set_input_delay {*}$outside -min 30 [get_ports rin_valid]
 set_output_delay {*}$outside -max $budget_out [get_ports rin_credit]
@@ -94,11 +97,12 @@ set rows_out [get_ports {rout_data[*] rout_mask[*] rout_valid}]
 set_output_delay {*}$outside -max $budget_out $rows_out
 set_output_delay {*}$outside -min 0 [get_ports {rout_mask[*] rout_valid}]
 set_output_delay {*}$outside -min -25 [get_ports {rout_data[*]}]
-set_input_delay {*}$outside -max $budget_in [get_ports rout_credit]
+set_input_delay {*}$outside -max 240 [get_ports rout_credit]
 set_input_delay {*}$outside -min 25 [get_ports rout_credit]
 
 # table load
-set_input_delay {*}$outside -max $budget_in [get_ports {tl_data[*] tl_valid}]
+set_input_delay {*}$outside -max $budget_in [get_ports {tl_data[*]}]
+set_input_delay {*}$outside -max 210 [get_ports tl_valid]
 set_input_delay {*}$outside -min 10 [get_ports {tl_data[*]}]
 set_input_delay {*}$outside -min 20 [get_ports tl_valid]
 set_output_delay {*}$outside -max $budget_out [get_ports tl_ready]
@@ -106,14 +110,16 @@ set_output_delay {*}$outside -min 0 [get_ports tl_ready]
 
 # reset, configuration and status
 set control_in [get_ports {core_rst_n cfg_key_sel[*] cfg_slot_sel[*] cfg_hash_mult[*] cfg_age_limit[*] cfg_flush_cycles[*]}]
-set_input_delay {*}$outside -max $budget_in $control_in
+set_input_delay {*}$outside -max $budget_in [get_ports {cfg_key_sel[*] cfg_slot_sel[*] cfg_hash_mult[*] cfg_age_limit[*] cfg_flush_cycles[*]}]
+set_input_delay {*}$outside -max 200 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 10 $control_in
 set status_out [get_ports {sts_idle sts_ready sts_bist_map[*]}]
 set_output_delay {*}$outside -max $budget_out $status_out
 set_output_delay {*}$outside -min 0 $status_out
 
 # BIST
-set_input_delay {*}$outside -max $budget_in [get_ports {bist_en bist_start}]
+set_input_delay {*}$outside -max 200 [get_ports bist_en]
+set_input_delay {*}$outside -max $budget_in [get_ports bist_start]
 set_input_delay {*}$outside -min 10 [get_ports bist_en]
 set_input_delay {*}$outside -min 35 [get_ports bist_start]
 set bist_out [get_ports {bist_done bist_fail}]

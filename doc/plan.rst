@@ -688,20 +688,21 @@ mirrored (MY), so each group is measured in both orientations. The whole
 table of run r12 is in runs/r13_port_budgets_r12.rst.
 
 ================== ================= ================= ===============
-Port group         Earliest, FF (ps) Latest, SS (ps)   Least delay in
-                   R0 / MY           R0 / MY           the SDC (ps)
+Port group         Earliest, FF (ps) Latest, SS (ps)   Delays in the
+                   R0 / MY           R0 / MY           SDC, least /
+                                                       largest (ps)
 ================== ================= ================= ===============
-``rin_data``       +22.2 / +21.7     +323.4 / +291.0   15
-``rin_mask``       +25.9 / +24.2     +209.7 / +243.8   15
-``rin_valid``      +42.6 / +37.6     +217.7 / +211.7   30
-``rout_credit``    +36.9 / +34.5     +227.3 / +209.3   25
-``tl_data``        +21.2 / +18.1     +306.1 / +304.5   10
-``tl_valid``       +33.8 / +29.2     +196.6 / +186.9   20
-``cfg_``           +22.1 / +18.4     +373.1 / +288.4   10
-``core_rst_n``     +22.1 / +29.0     +177.1 / +186.0   10
-``bist_en``        +28.5 / +18.7     +178.5 / +175.8   10
-``bist_start``     +44.8 / +58.1     +276.7 / +264.1   35
-``rout_data`` out  -18.2 / -15.0     +308.9 / +344.5   -25
+``rin_data``       +22.2 / +21.7     +323.4 / +291.0   15 / 250
+``rin_mask``       +25.9 / +24.2     +209.7 / +243.8   15 / 250
+``rin_valid``      +42.6 / +37.6     +217.7 / +211.7   30 / 230
+``rout_credit``    +36.9 / +34.5     +227.3 / +209.3   25 / 240
+``tl_data``        +21.2 / +18.1     +306.1 / +304.5   10 / 250
+``tl_valid``       +33.8 / +29.2     +196.6 / +186.9   20 / 210
+``cfg_``           +22.1 / +18.4     +373.1 / +288.4   10 / 250
+``core_rst_n``     +22.1 / +29.0     +177.1 / +186.0   10 / 200
+``bist_en``        +28.5 / +18.7     +178.5 / +175.8   10 / 200
+``bist_start``     +44.8 / +58.1     +276.7 / +264.1   35 / 250
+``rout_data`` out  -18.2 / -15.0     +308.9 / +344.5   -25 / 250
 ================== ================= ================= ===============
 
 The least input delay of each group is its earliest arrival in either
@@ -710,6 +711,11 @@ to 5 ps. Before run r13 every least delay was 0, which asked the partition
 to pad each input for the whole spread of its port registers' clock; about
 4,000 of the 25,000 hold cells sat on ``rin_data``. The other outputs ask
 for no hold at the top (their least delays measure +6 to +89 ps) and keep 0.
+Where the latest arrival stays well inside 250 ps, the largest delay is
+that arrival with about 10 ps more, rounded up to 10 ps, so that the
+partition is not asked for time that the top does not take (``core_rst_n``
+into the status and BIST registers missed by 13 ps against 250 ps in run
+r13).
 
 The latest arrivals disagree with the budget of 250 ps in the SDC. The
 top's station and load-distributor registers are clocked about 48 ps after

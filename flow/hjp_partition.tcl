@@ -2,9 +2,9 @@
 
 # floorplan
 # The core is sized for 62% once the clock tree, repair and hold cells have joined the
-# synthesized cells, which the plan puts at 13% of their area (section Outline).
+# synthesized cells, which the plan puts at 13.5% of their area (section Outline).
 set floorplan(utilization) 0.62
-set floorplan(growth) 0.13
+set floorplan(growth) 0.135
 set floorplan(aspect) 1.25
 set floorplan(core_margin) 1.08
 set floorplan(macro_script) partition_macros.tcl
@@ -131,6 +131,7 @@ set cts(select_pins) {^(addr_in\[\d+\]|ce_in|we_in)$}
 set route(layer_adjustment) 0.25
 set route(setup_margin) 5
 set route(hold_margin) 5
+set route(hold_again_margin) 0
 # On this floorplan the global routes read setup 170 ps worse than the extracted wires of
 # the same layout (runs/r05), so the setup gate allows for that, and the routed repair
 # takes the rest.

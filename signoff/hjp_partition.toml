@@ -37,7 +37,8 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
 # Port budgets, derived for both orientations in the plan, section Port budgets. The least
-# input delays are the top's earliest arrivals at FF, less 5 ps.
+# input delays are the top's earliest arrivals at FF, less 5 ps, and the largest are its
+# latest at SS with about 10 ps more, where they stay inside 250 ps.
 [[timing.port]]
 name = "*"
 input_ns = [0.035, 0.250]
@@ -63,11 +64,23 @@ input_ns = [0.010, 0.250]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.010, 0.250]
+input_ns = [0.010, 0.200]
 
 [[timing.port]]
 name = "bist_en"
-input_ns = [0.010, 0.250]
+input_ns = [0.010, 0.200]
+
+[[timing.port]]
+name = "rin_valid"
+input_ns = [0.030, 0.230]
+
+[[timing.port]]
+name = "rout_credit"
+input_ns = [0.025, 0.240]
+
+[[timing.port]]
+name = "tl_valid"
+input_ns = [0.020, 0.210]
 
 [[timing.port]]
 name = "scan_en"
