@@ -66,6 +66,8 @@ step floorplan_bad_partition make check-floorplan-bad-hjp_partition
 step equiv_partition make equiv-hjp_partition
 step layout_partition make layout-hjp_partition
 step route_partition make check-route-hjp_partition
+background equiv_final_partition make equiv-final-hjp_partition
+background equiv_final_bad_partition make equiv-final-bad-hjp_partition
 step targets_partition make ci-targets-hjp_partition
 
 # Top through placement on the routed partition's views, its checks, then routing
@@ -77,6 +79,8 @@ step equiv_top make equiv-hjp_top
 step equiv_bad_top make equiv-bad-hjp_top
 step layout_top make layout-hjp_top
 step route_top make check-route-hjp_top
+background equiv_final_top make equiv-final-hjp_top
+background equiv_final_bad_top make equiv-final-bad-hjp_top
 step targets_top make ci-targets-hjp_top
 
 # Netlist simulations and the map on the final netlists, and the bad cases of the own checks
@@ -85,8 +89,14 @@ step netsim_bad make netsim-bad
 step route_bad make check-route-bad
 step open_items_bad make open-items-bad
 step targets_bad make check-targets-bad
+step handoff_sdc_bad make handoff-sdc-bad
+step handoff_flat_bad make handoff-flat-bad
 
 await early_partition
+await equiv_final_partition
+await equiv_final_bad_partition
+await equiv_final_top
+await equiv_final_bad_top
 await early_top
 await bench_partition
 await bench_top
