@@ -101,14 +101,19 @@ module scan_shift_tb;
     bypass_failures += bad;
   endfunction
 
+  // outputs that a reset clears, padded to a byte
+  function automatic logic [7:0] reset_outputs();
+`ifdef NETSIM_TOP
+    return {tl_ready, rin_credit, rout_valid, |rout_mask, rout_link_up, apb_pready, apb_pslverr, 1'b0};
+`else
+    return {tl_ready, rin_credit, rout_valid, |rout_mask, 4'b0000};
+`endif
+  endfunction
+
   // Compare the outputs that a core or APB reset clears with given values.
   function automatic void judge_outputs(string phase, logic [7:0] expected);
     logic [7:0] value;
-`ifdef NETSIM_TOP
-    value = {tl_ready, rin_credit, rout_valid, |rout_mask, rout_link_up, apb_pready, apb_pslverr, 1'b0};
-`else
-    value = {tl_ready, rin_credit, rout_valid, |rout_mask, 4'b0000};
-`endif
+    value = reset_outputs();
     if (value !== expected) begin
       bypass_failures++;
       $display("bypass %s: FAIL outputs tl_ready rin_credit rout_valid rout_mask rout_link_up apb_pready apb_pslverr %b, expected %b",
@@ -116,14 +121,6 @@ module scan_shift_tb;
     end else begin
       $display("bypass %s: PASS, outputs %b", phase, value[7:1]);
     end
-  endfunction
-
-  function automatic logic [7:0] reset_outputs();
-`ifdef NETSIM_TOP
-    return {tl_ready, rin_credit, rout_valid, |rout_mask, rout_link_up, apb_pready, apb_pslverr, 1'b0};
-`else
-    return {tl_ready, rin_credit, rout_valid, |rout_mask, 4'b0000};
-`endif
   endfunction
 
   task automatic set_resets(logic value);
