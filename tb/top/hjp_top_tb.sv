@@ -1318,6 +1318,82 @@ module hjp_top_tb;
     traffic_low = 1'b0;
     drain("partial beats at full rate");
     check_idle("partial beats");
+    exact_age(21, 160);
+    exact_age(30, 160);
+    cfg_write(0, AGE_LIMIT_OFFSET, 32'd256);
+    check_idle("exact AGE_LIMIT");
+  endtask
+
+  // One beat parked in partition 0 ahead of a stream of beats every other
+  // cycle, each row on a bank of its own in every partition, so that nothing
+  // else waits anywhere. A parked beat enters the hash stage in the first
+  // arrival slot in which it has waited AGE_LIMIT cycles, and the beat that
+  // arrives there is parked instead. Every beat leaves 56 cycles after the
+  // slot in which it entered.
+  task automatic exact_age(input int age, input int stream);
+    logic [31:0] headers [$];
+    longint      arrival [$];
+    longint      expected [$];
+    int          parked [$];
+    longint      base;
+    int          displaced;
+    note($sformatf("AGE_LIMIT %0d in partition 0, one parked beat ahead of %0d streamed beats", age, stream));
+    cfg_write(0, AGE_LIMIT_OFFSET, 32'(age));
+    base = u_source.beats_sent;
+    for (int b = 0; b < stream + 2; b++) begin
+      row_t rows [4];
+      int   banks [$];
+      for (int bank = 0; bank < 16; bank++)
+        banks.push_back(bank);
+      banks.shuffle();
+      for (int r = 0; r < 4; r++) begin
+        logic [31:0] key;
+        key = stimulus.pool_key_in_bank(0, banks[r]);
+        rows[r] = stimulus.random_row();
+        for (int field = 0; field < 4; field++)
+          rows[r][32 + 32 * field +: 32] = key;
+      end
+      headers.push_back(rows[0][31:0]);
+      u_source.push(stimulus.make_beat(rows, 4'b1111, 1'b0), 4'b1111);
+
+      // the first three go back to back, the rest every other cycle
+      if (b == 2) begin
+        while (u_source.beats_sent < base + 3)
+          @(posedge core_clk);
+        u_source.spacing = 2;
+      end
+    end
+    drain($sformatf("AGE_LIMIT %0d stream", age));
+    u_source.spacing = 1;
+
+    // beat 1 is parked; beat 0 and beats 2 onwards arrive in the slots
+    foreach (headers[b])
+      arrival.push_back(scoreboard.sent_cycle(headers[b]));
+    for (int b = 0; b < headers.size(); b++) begin
+      if (b != 1 && arrival[b] != (b == 0 ? arrival[0] : arrival[0] + 2 * (b - 1))) begin
+        error($sformatf("bench: age: beat %0d sent at %0d, not in its slot", b, arrival[b]));
+        return;
+      end
+      expected.push_back(-1);
+    end
+    expected[0] = arrival[0] + TOP_LATENCY;
+    parked.push_back(1);
+    displaced = 0;
+    for (int b = 2; b < headers.size(); b++) begin
+      if (parked.size() != 0 && arrival[b] - arrival[parked[0]] >= age) begin
+        expected[parked[0]] = arrival[b] + TOP_LATENCY;
+        void'(parked.pop_front());
+        parked.push_back(b);
+        displaced++;
+      end else begin
+        expected[b] = arrival[b] + TOP_LATENCY;
+      end
+    end
+    foreach (headers[b])
+      if (expected[b] >= 0 && scoreboard.out_cycle(headers[b]) != expected[b])
+        error($sformatf("age: beat %0d sent at %0d left at %0d, expected %0d", b, arrival[b],
+                        scoreboard.out_cycle(headers[b]), expected[b]));
+    note($sformatf("AGE_LIMIT %0d: %0d beats took the place of a newer one", age, displaced));
   endtask
 
   // Plan of a beat with bank conflicts for the latency run, and the extra
