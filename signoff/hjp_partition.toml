@@ -5,10 +5,14 @@ design = "designs/hjp_partition.json"
 # is six times the tool's own.
 patience = 6
 
+# The build folder can be named for a trial layout (-D build=FOLDER).
+[vars]
+build = "build"
+
 [files]
-synth = "build/hjp_partition/synth/synth.v"
-def = "build/hjp_partition/final/final.def"
-gds = "build/hjp_partition/final/final.gds"
+synth = "$build/hjp_partition/synth/synth.v"
+def = "$build/hjp_partition/final/final.def"
+gds = "$build/hjp_partition/final/final.gds"
 
 [[mode]]
 name = "func"
