@@ -82,6 +82,41 @@ global_placement -timing_driven -incremental -density $place(density)
 fit_fences
 estimate_parasitics -placement
 
+# buffer the partitions' far-reaching outputs at their pins
+# A partition's output buffer is sized for the load of its budget, so a net that
+# runs far from the pin (the hop down the spine) broke the slew limit at the pin
+# (330 ps against 320, runs/r12). Such a net gets a buffer right at the pin.
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach_limit [expr {$place(block_output_reach) * $unit}]
+set buffered 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $floorplan(partition_master)} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] - x y
+        set reach 0
+        foreach load [$net getITerms] {
+            if {[$load getInst] eq $inst} continue
+            lassign [$load getAvgXY] - load_x load_y
+            set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                set reach [expr {max($reach, abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y))}]
+            }
+        }
+        if {$reach <= $reach_limit} continue
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $place(block_output_buffer) \
+            -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+            -buffer_name block_output_buffer -net_name block_output_net
+        incr buffered
+    }
+}
+puts "Place: $buffered partition outputs buffered at their pins"
+
 # repair slew, load and fanout
 # Case analysis makes scan_en and test_mode constant, and repair passes
 # constant nets over. Lift it for the repair so that both get buffer trees.

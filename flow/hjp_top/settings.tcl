@@ -154,6 +154,10 @@ set scan(inverter_cell) INVx1_ASAP7_75t_R
 
 # placement
 set place(density) 0.60
+# Partition outputs whose loads lie farther than this from the pin, in um, get a
+# buffer at the pin.
+set place(block_output_reach) 50.0
+set place(block_output_buffer) BUFx4_ASAP7_75t_R
 set place(repair_slew_margin) 10
 set place(repair_cap_margin) 10
 set place(setup_margin) 20
