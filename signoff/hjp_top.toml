@@ -2,10 +2,14 @@
 include = "signoff/hjp_top.limits.toml"
 design = "designs/hjp_top.json"
 
+# The build folder can be named for trial layouts of both levels (-D build=FOLDER).
+[vars]
+build = "build"
+
 [files]
-synth = "build/hjp_top/synth/synth.v"
-def = "build/hjp_top/final/final.def"
-gds = "build/hjp_top/final/final.gds"
+synth = "$build/hjp_top/synth/synth.v"
+def = "$build/hjp_top/final/final.def"
+gds = "$build/hjp_top/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,9 @@ sdc = ["constraints/hjp_top.sdc"]
 
 [[macro]]
 name = "hjp_partition"
-lef = "build/hjp_partition/final/hjp_partition.lef"
-gds = "build/hjp_partition/final/final.gds"
-lib = { slow = "build/hjp_partition/views/hjp_partition_ss.lib", typical = "build/hjp_partition/views/hjp_partition_tt.lib", fast = "build/hjp_partition/views/hjp_partition_ff.lib" }
+lef = "$build/hjp_partition/final/hjp_partition.lef"
+gds = "$build/hjp_partition/final/final.gds"
+lib = { slow = "$build/hjp_partition/views/hjp_partition_ss.lib", typical = "$build/hjp_partition/views/hjp_partition_tt.lib", fast = "$build/hjp_partition/views/hjp_partition_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
