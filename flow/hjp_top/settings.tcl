@@ -105,24 +105,25 @@ set taps(macro_halo) 1.0
 
 # power grid
 # Rails on M1 and M2 reach M5 straps in the spine and strips, the mesh is on
-# M8 and M9, and M7 straps over each partition join its M6 supply pins.
+# M8 and M9, and M7 straps over each partition join its M6 supply pins. The
+# grid script places the M7 and M9 pairs over each partition's middle and the
+# M8 pairs beside its M6 supply rows, so only widths, spacings and pitches are
+# set here. The M9 pitch is the nearest to this one that divides the distance
+# between the two partition columns.
 set grid(rail_width) 0.018
 set grid(m5_width) 0.12
 set grid(m5_spacing) 0.072
 set grid(m5_pitch) 10.8
 set grid(m5_offset) 1.0
 set grid(m7_width) 0.544
-set grid(m7_spacing) 0.256
+set grid(m7_spacing) 0.096
 set grid(m7_pitch) 10.8
-set grid(m7_offset) 2.0
 set grid(m8_width) 1.6
-set grid(m8_spacing) 1.6
-set grid(m8_pitch) 21.6
-set grid(m8_offset) 4.0
+set grid(m8_spacing) 1.0
+set grid(m8_pitch) 5.4
 set grid(m9_width) 1.6
-set grid(m9_spacing) 1.6
+set grid(m9_spacing) 1.0
 set grid(m9_pitch) 21.6
-set grid(m9_offset) 4.0
 set grid(m6_m7_cut_pitch) 0.078
 set grid(m7_m8_cut_pitch) 0.114
 set grid(m8_m9_cut_pitch) 0.114
