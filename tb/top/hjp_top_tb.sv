@@ -576,6 +576,40 @@ module hjp_top_tb;
       end
     endfunction
 
+    // Rank of a key by its low 20 hash bits, drawn for each bucket. Keys
+    // whose low bits are all ones carry into the bucket on a wrong bit of a
+    // partial sum, as all zeros borrow, so banks take both kinds and some
+    // between. Only the bits from a random width up are ones or zeros,
+    // because keys with equal low hash bits have equal low partial sums, and
+    // the bits below the width vary them. Bank 0 keeps the low ranks, where
+    // the top rank would give the null key.
+    function int key_rank(int bank);
+      int width;
+      width = $urandom_range(19, 1);
+      case (bank % 3)
+        0:       return $urandom_range((1 << width) - 2);
+        1:       return 'hFFFFE - $urandom_range((1 << width) - 2);
+        default: return $urandom_range('hFFFFD);
+      endcase
+    endfunction
+
+    // A write frame of count buckets from bucket on, with keys of a rank
+    // drawn for each bucket under partition key_partition's multiplier.
+    function void ranked_frame(output word_t words [$], input int target, input int bank,
+                               input int bucket, input int count, input int key_partition);
+      words.delete();
+      words.push_back(ref_make_header(0, target, bank, bucket, count));
+      words[0][127:29] = {$urandom(), $urandom(), $urandom(), 3'($urandom())};
+      for (int i = 0; i < count; i++) begin
+        int b;
+        int nth;
+        b = (bucket + i) % 256;
+        nth = key_rank(bank);
+        words.push_back(ref_make_bucket(ref_key_for(key_partition, bank, b, nth), $urandom() | 32'd1,
+                                        ref_key_for(key_partition, bank, b, nth + 1), $urandom() | 32'd1));
+      end
+    endfunction
+
     // A frame with a reserved op or a reserved target and random fields.
     function void reserved_frame(output word_t words [$], input int op, input int target);
       words.delete();
@@ -1152,18 +1186,6 @@ module hjp_top_tb;
     end
   endtask
 
-  // Rank of a bank's keys by their low 20 hash bits. Keys whose low bits are
-  // all ones carry into the bucket on any error of the multiplier's sum, as
-  // all zeros do on a borrow, so banks take both kinds and some between.
-  // Bank 0 keeps the low ranks, where the top rank would give the null key.
-  function automatic int key_rank(int bank);
-    case (bank % 3)
-      0:       return 0;
-      1:       return 'hFFFFE;
-      default: return $urandom_range('hFFFFD);
-    endcase
-  endfunction
-
   // Load each partition with its own keys: buckets_per_bank buckets in every bank.
   task automatic load_tables(input int buckets_per_bank, input bit broadcast = 1'b0, input int gap_max = 1);
     word_t words [$];
@@ -1171,7 +1193,7 @@ module hjp_top_tb;
     for (int p = 0; p < (broadcast ? 1 : 4); p++) begin
       for (int bank = 0; bank < 16; bank++) begin
         first = $urandom_range(255);
-        stimulus.write_frame(words, broadcast ? 4 : p, bank, first, buckets_per_bank, p, key_rank(bank));
+        stimulus.ranked_frame(words, broadcast ? 4 : p, bank, first, buckets_per_bank, p);
         send_frame(words, gap_max);
         if (u_tl.aborted)
           return;
