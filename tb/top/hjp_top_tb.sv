@@ -1340,28 +1340,37 @@ module hjp_top_tb;
     traffic_low = 1'b0;
     drain("partial beats at full rate");
     check_idle("partial beats");
-    exact_age(21, 160);
-    exact_age(30, 160);
+    exact_age(0, 21, 160);
+    exact_age(0, 30, 160);
     cfg_write(0, AGE_LIMIT_OFFSET, 32'd256);
+    exact_age(2, 25, 160);
+    cfg_write(2, AGE_LIMIT_OFFSET, 32'd256);
     check_idle("exact AGE_LIMIT");
   endtask
 
-  // One beat parked in partition 0 ahead of a stream of beats every other
+  // One beat parked in partition p ahead of a stream of beats every other
   // cycle, each row on a bank of its own in every partition, so that nothing
   // else waits anywhere. A parked beat enters the hash stage in the first
   // arrival slot in which it has waited AGE_LIMIT cycles, and the beat that
   // arrives there is parked instead. Every beat leaves 56 cycles after the
-  // slot in which it entered.
-  task automatic exact_age(input int age, input int stream);
+  // slot in which it entered. In partition 0 the second of three beats back
+  // to back is parked. In partition 2 the first beat has all four rows on
+  // one bank there and replays for two cycles, which holds the second beat
+  // in the issue stage, so both leave two cycles late and the third beat is
+  // parked.
+  task automatic exact_age(input int p, input int age, input int stream);
     logic [31:0] headers [$];
     longint      arrival [$];
     longint      expected [$];
     int          parked [$];
     longint      base;
     int          displaced;
-    note($sformatf("AGE_LIMIT %0d in partition 0, one parked beat ahead of %0d streamed beats", age, stream));
-    cfg_write(0, AGE_LIMIT_OFFSET, 32'(age));
+    int          crowded;
+    note($sformatf("AGE_LIMIT %0d in partition %0d, one parked beat ahead of %0d streamed beats", age, p, stream));
+    cfg_write(p, AGE_LIMIT_OFFSET, 32'(age));
     base = u_source.beats_sent;
+    crowded = $urandom_range(15);
+    u_source.spacing = p == 0 ? 1 : 2;
     for (int b = 0; b < stream + 2; b++) begin
       row_t rows [4];
       int   banks [$];
@@ -1374,12 +1383,12 @@ module hjp_top_tb;
         rows[r] = stimulus.random_row();
         for (int field = 0; field < 4; field++)
           rows[r][32 + 32 * field +: 32] = key;
+        if (p != 0 && b == 0)
+          rows[r][32 + 32 * p +: 32] = stimulus.pool_key_in_bank(0, crowded);
       end
       headers.push_back(rows[0][31:0]);
       u_source.push(stimulus.make_beat(rows, 4'b1111, 1'b0), 4'b1111);
-
-      // the first three go back to back, the rest every other cycle
-      if (b == 2) begin
+      if (p == 0 && b == 2) begin
         while (u_source.beats_sent < base + 3)
           @(posedge core_clk);
         u_source.spacing = 2;
@@ -1388,20 +1397,27 @@ module hjp_top_tb;
     drain($sformatf("AGE_LIMIT %0d stream", age));
     u_source.spacing = 1;
 
-    // beat 1 is parked; beat 0 and beats 2 onwards arrive in the slots
+    // Every beat but the parked one arrives in its slot. In partition 0
+    // beat 1 is parked, in partition 2 beat 2.
     foreach (headers[b])
       arrival.push_back(scoreboard.sent_cycle(headers[b]));
     for (int b = 0; b < headers.size(); b++) begin
-      if (b != 1 && arrival[b] != (b == 0 ? arrival[0] : arrival[0] + 2 * (b - 1))) begin
-        error($sformatf("bench: age: beat %0d sent at %0d, not in its slot", b, arrival[b]));
+      longint slot;
+      slot = p == 0 ? (b == 0 ? arrival[0] : arrival[0] + 2 * (b - 1)) : arrival[0] + 2 * b;
+      if (!(p == 0 && b == 1) && arrival[b] != slot) begin
+        error($sformatf("bench: age: beat %0d sent at %0d, not in its slot at %0d", b, arrival[b], slot));
         return;
       end
       expected.push_back(-1);
     end
     expected[0] = arrival[0] + TOP_LATENCY;
-    parked.push_back(1);
+    if (p != 0) begin
+      expected[0] += 2;
+      expected[1] = arrival[1] + TOP_LATENCY + 2;
+    end
+    parked.push_back(p == 0 ? 1 : 2);
     displaced = 0;
-    for (int b = 2; b < headers.size(); b++) begin
+    for (int b = p == 0 ? 2 : 3; b < headers.size(); b++) begin
       if (parked.size() != 0 && arrival[b] - arrival[parked[0]] >= age) begin
         expected[parked[0]] = arrival[b] + TOP_LATENCY;
         void'(parked.pop_front());
@@ -1415,7 +1431,7 @@ module hjp_top_tb;
       if (expected[b] >= 0 && scoreboard.out_cycle(headers[b]) != expected[b])
         error($sformatf("age: beat %0d sent at %0d left at %0d, expected %0d", b, arrival[b],
                         scoreboard.out_cycle(headers[b]), expected[b]));
-    note($sformatf("AGE_LIMIT %0d: %0d beats took the place of a newer one", age, displaced));
+    note($sformatf("AGE_LIMIT %0d in partition %0d: %0d beats took the place of a newer one", age, p, displaced));
   endtask
 
   // Plan of a beat with bank conflicts for the latency run, and the extra
