@@ -2002,6 +2002,8 @@ module hjp_top_tb;
     wait_load_guard();
     send_traffic(60, 70);
     drain("after clear of partition 1");
+    for (int p = 0; p < 4; p++)
+      park_during_load(p);
 
     // the guard edge behind a clear, for all partitions and for one
     load_guard_edge(4);
@@ -2024,6 +2026,60 @@ module hjp_top_tb;
     clear_during_traffic(1);
     run_backed_up_load();
     check_idle("tableload");
+  endtask
+
+  // Beats of every mask park in partition p behind a 400-word write to a
+  // bank that no row probes there, and must leave with their own masks. The
+  // partitions before p flush partial beats at once, so that each beat
+  // reaches p with the mask it was sent with. Two rounds of 56 beats cover
+  // every pool entry.
+  task automatic park_during_load(input int p);
+    word_t       words [$];
+    int          keys_in [16];
+    int          bank;
+    logic [31:0] flush [4];
+    for (int i = 0; i < stimulus.pool_size(p); i++) begin
+      int b;
+      int k;
+      ref_bank_bucket(p, stimulus.pool[p][i], b, k);
+      keys_in[b]++;
+    end
+    bank = $urandom_range(15);
+    for (int b = 0; b < 16; b++)
+      if (keys_in[b] == 0)
+        bank = b;
+    stimulus.avoid_buckets(p, bank, 0, 256);
+    for (int q = 0; q < p; q++) begin
+      flush[q] = shadow_of(q, FLUSH_OFFSET);
+      cfg_write(q, FLUSH_OFFSET, 32'd0);
+    end
+    for (int round = 0; round < 2; round++) begin
+      stimulus.write_frame(words, p, bank, 0, 400, p, 7 + 2 * round);
+      note($sformatf("partition %0d: beats of every mask parked behind a write of %0d words", p, words.size() - 1));
+      fork
+        send_frame(words, 0);
+        begin
+          repeat (20) @(posedge core_clk);
+          u_source.spacing = 2;
+          for (int beat = 0; beat < 56; beat++) begin
+            row_t rows [4];
+            logic [3:0] mask;
+            mask = 4'((1 << (beat % 4 + 1)) - 1);
+            for (int r = 0; r < 4; r++)
+              rows[r] = stimulus.make_row(-1);
+            u_source.push(stimulus.make_beat(rows, mask, 1'b0), mask);
+          end
+          while (u_source.queued() != 0)
+            @(posedge core_clk);
+          u_source.spacing = 1;
+        end
+      join
+      stimulus.apply_frame(words);
+      drain($sformatf("beats parked behind a write to partition %0d", p));
+    end
+    for (int q = 0; q < p; q++)
+      cfg_write(q, FLUSH_OFFSET, flush[q]);
+    stimulus.rebuild_pools();
   endtask
 
   // Rewrite one bank of a partition while beats that probe only that bank
