@@ -140,3 +140,14 @@ picture: place-hjp_top
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(BUILD)/hjp_top/place/placed.def \
 	    PART_LEF=$(BUILD)/hjp_top/partition/hjp_partition.lef IMAGE=doc/images/hjp_top_placed.png \
 	    openroad -exit scripts/layout_picture.tcl
+
+# The BIST mode stability check must fail on a mode that changes out of reset.
+bist-static-bad:
+	@mkdir -p $(BUILD)/bist_static_bad
+	@printf '%s\n' tb/top/hjp_top_bist_static.sv tests/cases/bist_static_bad_tb.sv > $(BUILD)/bist_static_bad/files.f
+	@if $(SIMULATOR) sim -f $(BUILD)/bist_static_bad/files.f --top bist_static_bad_tb --seed 1 \
+	    > $(BUILD)/bist_static_bad/sim.log 2>&1; then \
+	    echo "the BIST mode check passed a change out of reset"; exit 1; fi
+	@grep -q "bist_en of partition 1 changed out of reset" $(BUILD)/bist_static_bad/sim.log || \
+	    { echo "the BIST mode check failed for another reason"; tail -n 5 $(BUILD)/bist_static_bad/sim.log; exit 1; }
+	@echo "the BIST mode check failed the bad case, as it must"

@@ -50,6 +50,11 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis [expr {$mode eq "bist" ? 1 : 0}] [get_ports bist_en]
 }
+# The partitions' copies of the mode come from the BIST controller's registers, which the
+# constants above do not pass. Each copy changes only while its partition is held in
+# reset, which the bench asserts (hjp_top_bist_static), so the paths into the partitions'
+# bist_en pins are not timed.
+set_false_path -to [get_pins {u_part*/bist_en}]
 
 # Drivers and loads
 # The receivers' registers are characterized up to 320 ps of slew, so the
