@@ -435,7 +435,7 @@ and no chain ends on the first stage of a synchronizer. In the partition,
 once the clock tree stands, each chain keeps its flip-flops but is stitched
 again so that it takes every clock leaf's flip-flops in one run, in the
 order of the first stitch. Only the links between leaves then see the
-tree's skew in shift: in run r13 they fell from about 13,800 to 1,850, and
+tree's skew in shift: in run r13 they fell from 13,836 to 1,948, and
 the stitch stage's chain table is replaced by the tree stage's. ASAP7's scan
 flip-flop (SDFHx1) has only an inverted output, so chains invert, and the
 scan chain map records the parity of each chain. No scan flip-flop has an
@@ -740,9 +740,12 @@ their scan twins, 13% added for the clock tree, the repairs and the hold
 cells, and the macros, at 62%. In the routed layout of run r10 the tree,
 the repairs and about 27,000 hold cells (1,809 um2) had added 25% to the
 synthesized 13,361 um2, which put the core at 66.65%. The locked outline
-of 77,000 um2 allows 13% at 62%. With the chains ordered by clock leaf and
-the input budgets above, the hold cells fall to about 5,000 after the tree
-(345 um2), which is what makes the 13% reachable.
+of 77,000 um2 allows 13.5% at 62% (core 307.75 x 246.24 um, die 76,981
+um2). With the chains ordered by clock leaf and the input budgets above,
+run r13 ended with 17,409 hold cells (1,158 um2) and 63.13%, 0.13 points
+over the 1-point tolerance. Most of the hold cells left pad the row
+pipeline, whose stages sit on separately gated branches of the tree that
+spread apart once routed.
 
 Area
 ~~~~

@@ -35,15 +35,13 @@ set floorplan(strip_share) 0.5
 set floorplan(band_min) 40.0
 
 # port registers in a strip along the spine edge
-# The row ports and the table-load data are held there. The table-load data register
-# missed setup through a long wire from its pins (runs/r11), so it sits at them, and its
-# own fan-out takes the wire within the cycle. The ready register stays with the load
-# controller, whose state decides it (it missed by 18 ps from the strip in runs/r13).
-# Configuration and status registers stay with the logic that they feed or read, which
-# is spread over the banks.
+# The row and table-load ports are held there. The table-load data register missed setup
+# through a long wire from its pins (runs/r11), so it sits at them, and its own fan-out
+# takes the wire within the cycle. Configuration and status registers stay with the logic
+# that they feed or read, which is spread over the banks.
 set floorplan(port_strip) 20.0
 set floorplan(port_strip_fanout) 4
-set floorplan(port_strip_ports) {rin_* rout_* tl_data*}
+set floorplan(port_strip_ports) {rin_* rout_* tl_*}
 
 # keep-outs, as {x0 y0 x1 y1} in the level's own frame
 set floorplan(keepouts) {}

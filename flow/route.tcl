@@ -29,22 +29,6 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 
-# repair setup once more on the updated routes
-# The update can detour nets that the repair had just sized, which left one port
-# register's net 400 ps late in runs/r13, so slew and setup are repaired again on the
-# new routes, ahead of the second hold round, which a later setup repair would undo.
-foreach scene [sta::scenes] {
-    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $route(setup_gate)} {
-        global_route -start_incremental
-        repair_design -slew_margin $place(repair_slew_margin) -cap_margin $place(repair_cap_margin)
-        repair_timing -setup -setup_margin $route(setup_margin)
-        detailed_placement
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-        break
-    }
-}
-
 # repair hold once more on the updated routes
 # Clock nets that the update moved change the skew between neighbouring scan links, so
 # hold is judged again with the new routes, to zero only: with the first round's margin
@@ -60,6 +44,19 @@ foreach scene [sta::scenes] {
     }
 }
 
+# repair setup once more on the updated routes
+# The update can detour nets that the repair had just sized, which left one port
+# register's net 400 ps late in runs/r13, so setup is judged again with the new routes.
+foreach scene [sta::scenes] {
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $route(setup_gate)} {
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $route(setup_margin)
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        break
+    }
+}
 report_corner_slack $reports/slack_repaired.rpt
 report_bank_paths $reports
 report_checks -path_delay max -scenes slow -group_path_count 50 -format end > $reports/ends_global.rpt
