@@ -15,7 +15,7 @@ SCAN_MAP_DIR ?= doc/handoff
 netsim_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final/final.v) $(BUILD)/$(1)/place/placed.v)
 NETLIST_hjp_partition ?= $(call netsim_netlist,hjp_partition)
 NETLIST_hjp_top ?= $(call netsim_netlist,hjp_top)
-CHAINS_hjp_partition ?= $(BUILD)/hjp_partition/stitch/chains.tsv
+CHAINS_hjp_partition ?= $(BUILD)/hjp_partition/cts/chains.tsv
 CHAINS_hjp_top ?= $(BUILD)/hjp_top/stitch/chains.tsv
 
 # macros given a stuck bit, one run each: all, or map numbers such as 7,61
