@@ -141,6 +141,20 @@ picture: place-hjp_top
 	    PART_LEF=$(BUILD)/hjp_top/partition/hjp_partition.lef IMAGE=doc/images/hjp_top_placed.png \
 	    openroad -exit scripts/layout_picture.tcl
 
+# Run the top bench's BIST and reset runs with the BIST mode stability check bound in.
+BIST_STATIC_TESTS ?= bist bist_map reset_min reset_traffic workload
+bist-static:
+	@mkdir -p $(BUILD)/bist_static
+	@python3 scripts/bench_files.py hjp_top | sed '$$i tb/top/hjp_top_bist_static.sv' > $(BUILD)/bist_static/files.f
+	@grep -q hjp_top_bist_static $(BUILD)/bist_static/files.f || { echo "bist-static: the check is not in the file list"; exit 1; }
+	@for test in $(BIST_STATIC_TESTS); do \
+	    if $(SIMULATOR) sim -f $(BUILD)/bist_static/files.f --top hjp_top_tb --seed 1 --timescale 1ns/1ps \
+	        +test=$$test +period_ns=0.714 > $(BUILD)/bist_static/$$test.log 2>&1 \
+	        && grep -q '^BENCH PASS' $(BUILD)/bist_static/$$test.log; then \
+	        echo "bist-static: $$test passed"; \
+	    else echo "bist-static: $$test FAILED, see $(BUILD)/bist_static/$$test.log"; exit 1; fi; \
+	done
+
 # The BIST mode stability check must fail on a mode that changes out of reset.
 bist-static-bad:
 	@mkdir -p $(BUILD)/bist_static_bad

@@ -90,6 +90,7 @@ step route_bad make check-route-bad
 step open_items_bad make open-items-bad
 step targets_bad make check-targets-bad
 step handoff_sdc_bad make handoff-sdc-bad
+step bist_static make bist-static
 step bist_static_bad make bist-static-bad
 step handoff_flat_bad make handoff-flat-bad
 

@@ -67,7 +67,6 @@
       "tb/common/hjp_row_sink.sv",
       "tb/common/hjp_row_source.sv",
       "tb/common/hjp_tl_driver.sv",
-      "tb/top/hjp_top_bist_static.sv",
       "tb/top/hjp_top_tb.sv"
     ],
     "inc": [],

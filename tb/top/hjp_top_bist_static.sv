@@ -2,7 +2,8 @@
 
 // The top's constraints leave the paths into the partitions' bist_en pins
 // untimed, because the mode is static: it may change only while the
-// partition that reads it is held in reset.
+// partition that reads it is held in reset. The check is bound into the
+// design, so it runs beside the sign-off's bench (make bist-static), not in it.
 module hjp_top_bist_static #(
   parameter int PARTITIONS = 4
 ) (
@@ -28,7 +29,7 @@ module hjp_top_bist_static #(
 
 endmodule
 
-bind hjp_top hjp_top_bist_static #(.PARTITIONS(PARTITIONS)) u_bist_static (
+bind hjp_top hjp_top_bist_static u_bist_static (
   .clk          (core_clk),
   .part_bist_en (part_bist_en),
   .part_rst_n   (part_rst_n)
