@@ -583,6 +583,194 @@ the partition's own run by default. That power must be the partition's
 full power, its 47 mW of macros plus its cells. The first top IR run must
 confirm that each of the four instances is counted with it (R14).
 
+Power grid
+~~~~~~~~~~
+
+The subsystem draws 857 mW in the workload run of r12, which is 1.22 A on
+each rail at 0.7 V. Each partition draws 202 mW (0.289 A), of which 47 mW
+are its macros, and the top's own cells draw 49 mW (70 mA). The static drop
+budget is 7 mV inside a partition and 14 mV at the top. The grids below are
+sized from these currents and the kit's resistances, and each layer and via
+level gets a share of its level's budget.
+
+Kit figures
+^^^^^^^^^^^
+
+The sheet and via resistances are those of the kit's extraction rules, which
+the sign-off's IR check also uses. The technology LEF carries none, and the
+platform's rules have none for M8 and M9. The width limits are the deck's.
+
+===== ========== ============== ====================== ==============
+Layer Ohm/square Widest shape   Widths in use          Via below
+===== ========== ============== ====================== ==============
+M1    1.268      rails only     0.018 (rails)
+M2    0.832      rails only     0.018 (rails)          V1, 17.2 ohm
+M5    0.463      0.48 (M5.W.2)  0.12                   V4, 11.8 ohm
+M6    0.380      0.64 (M6.W.2)  0.288 (partition pins) V5, 11.8 ohm
+M7    0.401      0.64 (M7.W.2)  0.544                  V6, 8.2 ohm
+M8    0.401      2.0 (M8.W.5)   1.6                    V7, 8.2 ohm
+M9    0.401      2.0 (M9.W.5)   1.6                    V8, 6.3 ohm
+===== ========== ============== ====================== ==============
+
+Via resistances are for one cut, and V2 and V3 take 17.2 ohm. Widths are in
+um. Widths on M5 to M7 must be odd multiples of the layer's minimum (M5.W.3
+to M7.W.3), and M8 and M9 keep 1.0 um between shapes whose facing edges are
+1 um long or more (M8.S.8, M9.S.8). V6 cuts stand at a pitch of 0.078 um
+(V6.S, 0.045 um apart), and V7, V8 and the stacks from M5 to M8 at 0.114 um.
+A stack from an M5 strap keeps at most four rows of cuts, so that its M6 pad
+stays within M6.W.2 (r12).
+
+How the sign-off loads the grid
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At the top the sign-off feeds each rail over its M9 pin straps along their
+whole length, so M9 carries no current of its own. It draws each
+partition's current at the middle of each of the partition's M6 supply pins,
+which puts 45 points a rail on the partition's centre line (x = 153.09 um
+for the west column and 547.18 um for the east one). That is 6.4 mA a pin
+strap, and 0.289 A a rail along one 241 um line per partition. A real
+partition draws its current along the whole strap, so this model is the
+harsher one, and the top grid is sized for it.
+
+Inside a partition the sign-off feeds each rail over the partition's M6
+straps, and every cell and macro draws at its own pins.
+
+Where the drop sat in r11 and r12
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+============== ======= ==================================== ===============================
+Level and rail Drop    Worst place                          Largest shares
+============== ======= ==================================== ===============================
+Top, VDD       38.7 mV ``u_part2``, centre (153.1, 195.8)   M6 pin, M7 and M8
+Top, VSS       33.4 mV ``u_part3``, centre (547.2, 195.5)   M6 pin, M7 and M8
+Top cells, VSS 30.2 mV spine, north end (306.5, 551.9)      M5 to M8 stacks, M5 straps
+Partition, VDD 10.1 mV row end beside a bank (221.7, 145.5) rails, V5, V2 to V4 stack
+============== ======= ==================================== ===============================
+
+At the top, 0.145 A of ``u_part2``'s 0.289 A passed the one M7 strap that
+lay 2 um east of the centre line (x = 155.08 um). The M6 pin between that
+strap and the centre carried 6.95 mA over 2 um of 0.288 um M6 (2.6 ohm),
+which is 18 mV. The other 20 mV lay on the way from the nearest M9 strap,
+4.4 um further east, through M8 segments of up to 12 mA and that one M7
+strap between M8 straps 21.6 um apart.
+
+The spine's worst cells sat at its north end, where the port register and
+the table-load distributor put up to 6 mA into 40 x 40 um. Each M5 to M8
+stack (four cuts on each of V5, V6 and V7, 7.05 ohm) carried up to 1.4 mA
+there, which is 10 mV, and the 0.12 um M5 straps (3.9 ohm/um) ran 10.8 um
+each way from an M8 strap.
+
+Inside the partition the worst cells stood at a row end beside a bank's
+halo. The rails there reach the M5 strap 4.3 um away, because the strap
+over the halo crosses no rail. Of the 10.1 mV, the V5 via under that strap
+(two cuts, 0.34 mA) takes 2.0 mV, the M5 strap 1.0 mV, the V2 to V4 stack
+(20 ohm, 74 uA) 1.5 mV and the rails the rest, about 5.6 mV. VSS drops the
+same 10.2 mV at the same place.
+
+Top grid
+^^^^^^^^
+
+Because the sign-off draws a partition's current on its centre line, the
+top stacks a pair of straps on each of M9, M8 and M7 over that line, and
+every VDD and VSS pin row of the partition gets an M8 strap of its own. The
+table gives each level's share of the 14 mV for one pin row of 6.4 mA.
+
+============================== ====================================== ======== =======
+Level                          Sizing                                 Ohm      Share
+============================== ====================================== ======== =======
+M6 pin, via to the centre line M7 pair 0.096 um apart on the line,    0.42     2.7 mV
+                               0.32 um of M6
+V6                             4 x 7 cuts on 0.288 x 0.544 um         0.29     1.9 mV
+M7, V7 array to the pin row    0.3 to 0.55 um of 0.544 um M7          0.3      1.9 mV
+V7                             5 x 14 cuts on 0.544 x 1.6 um          0.12     0.8 mV
+M8, V8 array to V7 array       M9 pair 1.0 um apart on the line,      0.25     1.6 mV
+                               about 1 um of 1.6 um M8
+V8                             14 x 14 cuts on 1.6 x 1.6 um           0.03     0.2 mV
+Margin                                                                         5.0 mV
+============================== ====================================== ======== =======
+
+The M6 pin strap is the partition's and cannot widen, so its share is bought
+with distance. 3 mV allow 0.36 um at 6.4 mA, and a pair of 0.544 um M7
+straps 0.096 um apart puts each via array 0.32 um from the centre. The M7
+straps keep their 10.8 um pitch over the rest of the partition, and the
+narrower pair leaves the top's M7 tracks as they were.
+
+M8 is sized by the pin rows, not by current. A VSS pin row lies 0.384 um
+below each VDD row, and two M8 straps must keep 1.0 um apart, so no M8
+strap can lie over both. Each M8 pair therefore straddles a pin-row pair,
+VSS below and VDD above, and leaves 0.31 um of M7 between the edge of each
+V7 array and its pin row. The pitch is the pin rows' 5.4 um. The north
+partitions' rows lie 253.44 um above the south ones, which is 0.36 um off
+the 5.4 um pitch, so the grid script centres the M8 pairs on the mean and
+each row is 0.18 um off its ideal place. M8 carries nothing but power at the
+top, so 1.6 um straps at 5.4 um cost no signal tracks.
+
+The M9 pairs sit on the centre lines of both partition columns, 394.09 um
+apart. Their pitch is 21.894 um (18 pitches), the one nearest the old
+21.6 um, with 1.0 um between the straps of a pair. M9 also carries nothing
+but power.
+
+The top's cells are fed through the same M8 straps. At 5.4 um each M5 to M8
+stack serves 10.8 x 5.4 um, about 0.22 mA at the north end of the spine
+(1.5 mV), and no M5 strap runs more than 2.7 um from an M8 strap.
+
+The grid script derives the offsets of M7, M8 and M9 from the partitions:
+the M9 and M7 pairs from each partition's middle, and the M8 pairs from the
+lowest VDD and VSS shapes of each partition's M6 pins. Their widths,
+spacings and pitches are settings.
+
+Partition grid
+^^^^^^^^^^^^^^
+
+A partition may use M1 to M6 only, and its M6 straps are its pins. The 7 mV
+are shared for the r11 hot spot as 3 mV for the rails, 1.5 mV for V5, 1 mV
+for M5, 1 mV for the V2 to V4 stack and 0.5 mV of margin. The rails' drop
+grows with the square of the distance from a row's end to the nearest M5
+strap. At 4.3 um it was 5.6 mV, so 3 mV allow 3.1 um, and a row can end
+anywhere between two straps. An M5 pitch of 2.7 um, half the M6 pitch, keeps
+every row end within that. It also halves the current in each V5 via and
+each V2 to V4 stack. Wider M5 straps or denser M6 straps reach neither
+share, because the rails are the largest part.
+
+The proposals were tried on a copy of the routed partition of r10. Its grid
+was stripped and built again by the router's grid commands, as the flow
+builds it, and solved by OpenROAD's ``analyze_power_grid`` with the kit's
+resistances (``setRC.tcl``, with ``set_layer_rc`` for M8 and M9) and the
+instance powers of the partition's sign-off run, macros included. The
+unchanged grid gives 1.45% on both rails there, exactly the sign-off's
+figures, at the same cells.
+
+======================= ===== ===== ==================== ===============
+Proposal                VDD   VSS   M5 tracks taken      M6 tracks taken
+======================= ===== ===== ==================== ===============
+r11, M5 0.12 at 5.4 um  1.45% 1.45% 8.8% (560 of 6,333)  15.4%
+M5 0.216 at 5.4 um      1.19% 1.25% 12.4% (784)          15.4%
+M6 0.288 at 2.7 um      1.32% 1.32% 8.8% (560)           30.8%
+M5 0.12 at 3.6 um       0.92% 0.90% 13.3% (840)          15.4%
+M5 0.12 at 2.7 um       0.67% 0.63% 17.7% (1,120)        15.4%
+======================= ===== ===== ==================== ===============
+
+A strap pair with the wide-wire spacing of 0.072 um beside it takes 10 M5
+tracks (0.048 um pitch), 14 at 0.216 um, or 13 M6 tracks (0.064 um pitch).
+The port strip (20 um, 417 M5 tracks) loses 37 of them to the straps now, 56
+at 3.6 um and 74 at 2.7 um. The pool channel (16 um, 333 tracks) loses 30
+now, 44 at 3.6 um and 60 at 2.7 um. No M6 track changes, so the pins on the
+spine edge and the top's view of the partition stay as they are.
+
+The grid for the partition is therefore M5 at 2.7 um, with 2.3 mV left of
+its 7 mV. It is not built yet (the routed partition of r13 keeps M5 at
+5.4 um). In the flow's grid section it reads::
+
+    set grid(straps) {
+        {M5 0.12 0.072 2.7 0.3}
+        {M6 0.288 0.096 5.4 0.513}
+    }
+
+An M5 pitch of 3.6 um also meets the share on this placement, with 0.5 mV
+left. Where a row ends beside a bank depends on the placement, though, so
+3.6 um is the fallback if the port strip cannot give up the 19 further
+tracks.
+
 Sizes and margins
 -----------------
 

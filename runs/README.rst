@@ -18,6 +18,7 @@ r10  hjp_top        routed       +7.5       0         +7.9    0         0     ro
 r11  both           sign-off     -20.3      -425      +1.6    0         0     whole, recorded
 r12  hjp_top        routed       +10.7      0         +11.5   0         0     grid via stacks
 r13  hjp_partition  routed       -18.3      -80       +3.6    0         0     budgets, leaves
+r14  hjp_top        routed       +6.1       0         +6.5    0         0     grid from current
 ==== ============== ============ ========== ========= ======= ========= ===== ===============
 
 Timing is at SS with ideal clocks and placement wire estimates, 21 ps of
@@ -33,4 +34,6 @@ Run r11 gives the partition's sign-off slack of the whole runs on the
 layouts of r10, and r12 the top's flow figures with the grid's via stacks
 cut to four rows, with the top's whole run and flat timing on them. Run
 r13 gives the flow's figures of the partition's layout r13b, with the port
-budgets taken from the top and the chains ordered by clock leaf.
+budgets taken from the top and the chains ordered by clock leaf, and r14
+the top's flow figures on that partition with the grid derived from the
+current.
