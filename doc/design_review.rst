@@ -76,8 +76,13 @@ passes in the sign-off's bench check at both levels.
        ``core_rst_n`` lasts at least 56 cycles, and the neighbors reset
        their link state with ``core_rst_n``.
      - ``hjp_top_tb:reset_core_apb``, ``hjp_top_tb:reset_apb``,
-       ``hjp_top_tb:reset_traffic`` and ``hjp_top_tb:rout_link``;
-       ``hjp_partition_tb:reset``.
+       ``hjp_top_tb:reset_traffic``, ``hjp_top_tb:rout_link`` and
+       ``hjp_top_tb:reset_min`` (each reset alone and both together at
+       their minimum length, in mid-traffic, with an access on the first
+       edge after); ``hjp_partition_tb:reset``; ``make sim-random-top`` and
+       ``make sim-random-partition`` (reset runs from random start states,
+       seeds 1 to 6). The scan-shift netlist test drives the resets through
+       the synchronizers' bypass with ``test_mode`` high (``make netsim``).
      - closed
    * - R6
      - With ``LANES`` = 3 a beat issues as groups of three and one, 2.184
@@ -145,9 +150,11 @@ passes in the sign-off's bench check at both levels.
      - The load source resets with ``core_rst_n`` and starts again with a
        header (the Lochinver-HJP integration notes, section Resets).
      - ``hjp_top_tb:reset_traffic`` resets the core with a frame half sent and
-       the load model starting again with a header. A reset in each cycle of
-       a frame is not run yet.
-     - open
+       the load model starting again with a header. ``hjp_top_tb:reset_min``
+       resets the core in each of 22 cycles of a frame, and
+       ``hjp_partition_tb:reset`` in each of 14, with the source starting
+       again with a header and the rows keyed by the cut frame dropped.
+     - closed
    * - R13
      - An APB reset in the middle of a write could let the core take a partly
        updated address or data word and write a wrong value into a live
@@ -157,7 +164,8 @@ passes in the sign-off's bench check at both levels.
        without reset, loaded only while no request or acknowledge is active,
        so an interrupted write completes whole or not at all.
      - ``hjp_top_tb:reset_apb`` (an APB reset in each core cycle of a write;
-       the write lands whole or not at all).
+       the write lands whole or not at all) and the APB reset sweep of
+       ``hjp_top_tb:reset_min`` with a 5 ns core clock.
      - closed
    * - R14
      - The top's IR run could count the partitions without their power and
@@ -166,8 +174,10 @@ passes in the sign-off's bench check at both levels.
      - The sign-off takes each hardened partition's power from its own run.
        That power must be the partition's full power, 47 mW of macros
        (16 x 2.0 + 6 x 2.5) plus its cells.
-     - The top's IR run with each partition's power. The partition's own run
-       reads 1.45% (runs/r08); the top's whole sign-off has not run yet.
+     - The top's IR run with each partition's power: 1.85% and 1.96% on the
+       grid of runs/r14 with the r10 partition's 202 mW each. The partition
+       of r13 reads 1.05% and 1.00% on its own; the top has not been judged
+       with it yet.
      - open
    * - R15
      - Without a stated rows-out credit count, an aggregation unit that
@@ -180,3 +190,70 @@ passes in the sign-off's bench check at both levels.
      - ``hjp_top_tb:rout_link`` grants 32 and then 64 credits, and
        ``hjp_top_tb:workload`` runs with 64. formal/credit_links.m.
      - closed
+   * - R16
+     - At a core clock of 6.3 ns or slower, an APB reset early in a write
+       leaves the bridge one response behind, so the next request completes
+       with the old response.
+     - medium
+     - None yet. The specified 714 ps core clock rules it out; the interface
+       should bound the ratio of the clocks, or the bridge wait out an
+       interrupted acknowledge.
+     - Reproduced by ``make sim-top TEST=reset_min`` with
+       ``+slow_core_ns=6.3``; not in the bench, because it lies outside the
+       specified clocks.
+     - open
+   * - C1
+     - Hold repair filled the partition: 27,250 hold cells, 66.65%.
+     - medium
+     - Port budgets from the top's routed arrivals in both orientations,
+       chains ordered by clock leaf, hold cells reported at every stage,
+       utilization held within 1 point.
+     - runs/r13: 17,409 hold cells, 63.13%, 0.13 points over.
+     - open
+   * - C2
+     - The partition's clock tree spreads from about 30 ps at the tree to
+       85 ps routed, which drives hold padding and port skew.
+     - medium
+     - A clock structure by region (trunk to the port strip, the pool and
+       the bank rows, balanced gated branches). Not built.
+     - runs/r13 (spread measured); no run of the fix.
+     - open
+   * - C3
+     - Port paths: the partition's budgets disagreed with the top's
+       arrivals, and the top's slew and minimum period followed from them.
+     - medium
+     - Least and some largest delays taken from the top (the plan, section
+       Port budgets); table-load data registers in the port strip; the top
+       buffers far-reaching partition outputs at their pins.
+     - runs/r13, runs/r14: partition setup -9.1 ps (no port path), top
+       setup +7.9 ps; top slew 40 pins and minimum period -18.3 ps remain.
+     - open
+   * - C4
+     - Scan enable slew, 595 ps on four pins, unrepaired under case
+       analysis.
+     - medium
+     - The scan enable's tree is repaired with its constant lifted at the
+       tree, global-route and routed stages.
+     - runs/r13: no scan flip-flop's SE pin among the 38 slew misses (the
+       buffers of the scan-enable tree were not told apart).
+     - closed
+   * - C5
+     - Bank paths under their 30 ps targets.
+     - medium
+     - Placement and repair of r13.
+     - runs/r13: crossbar to SRAM +79.4 ps, read to compare +30.4 ps.
+     - closed
+   * - C6
+     - Static IR drop over the shares.
+     - medium
+     - Grids derived from the current (the plan, section Power grid).
+     - runs/r14: top 1.85% and 1.96%; partition 1.05% and 1.00% on r13 with
+       M5 at 5.4 um; M5 at 2.7 um derived for 0.67% and not built.
+     - open
+   * - C7
+     - The top read a stale partition record.
+     - medium
+     - The partition's whole run with ``--record`` on r13b, alone, before the
+       top's.
+     - runs/r13 (partition); the top's whole run on r14 is not run.
+     - open

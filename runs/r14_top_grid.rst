@@ -103,3 +103,7 @@ drive the spine, worst 440 ps at ``u_part3/rout_data[1020]``, whose loads lay
 within 50 um of the pin at placement and so got no buffer there. Not run on
 this layout: ``ir`` (it needs the partition's finished run), ``routing``,
 ``drc`` and the rest of the whole run, and flat timing.
+
+The sign-off's bench check at the top, run on this commit's benches, reads
+0.945 rows per lane per cycle (0.933 in r08, before the bench drew its table
+keys per bucket) and passes all 16 items.
