@@ -236,7 +236,7 @@ passes in the sign-off's bench check at both levels.
        tree, global-route and routed stages.
      - runs/r13: no scan flip-flop's SE pin among the 38 slew misses (the
        buffers of the scan-enable tree were not told apart).
-     - closed
+     - open
    * - C5
      - Bank paths under their 30 ps targets.
      - medium
