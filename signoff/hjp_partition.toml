@@ -42,25 +42,38 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 # Port budgets, derived for both orientations in the plan, section Port budgets. The least
 # input delays are the top's earliest arrivals at FF, less 5 ps, and the largest are its
-# latest at SS with about 10 ps more, where they stay inside 250 ps.
+# latest at SS with about 10 ps more, where they stay inside 250 ps. The entry for all
+# ports holds the loosest of them, since every named entry may only tighten it.
 [[timing.port]]
 name = "*"
-input_ns = [0.035, 0.250]
+input_ns = [0.035, 0.200]
 output_ns = [0.0, 0.250]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "rin_*"
-input_ns = [0.030, 0.250]
+name = "rin_data*"
+input_ns = [0.015, 0.250]
 
 [[timing.port]]
-name = "rout_*"
-input_ns = [0.025, 0.250]
+name = "rin_mask*"
+input_ns = [0.015, 0.250]
 
 [[timing.port]]
-name = "tl_*"
-input_ns = [0.020, 0.250]
+name = "rin_valid"
+input_ns = [0.030, 0.230]
+
+[[timing.port]]
+name = "rout_credit"
+input_ns = [0.025, 0.240]
+
+[[timing.port]]
+name = "tl_data*"
+input_ns = [0.010, 0.250]
+
+[[timing.port]]
+name = "tl_valid"
+input_ns = [0.020, 0.210]
 
 [[timing.port]]
 name = "cfg_*"
@@ -75,28 +88,20 @@ name = "bist_en"
 input_ns = [0.010, 0.200]
 
 [[timing.port]]
-name = "rin_valid"
-input_ns = [0.030, 0.230]
-
-[[timing.port]]
-name = "rout_credit"
-input_ns = [0.025, 0.240]
-
-[[timing.port]]
-name = "tl_valid"
-input_ns = [0.020, 0.210]
+name = "bist_start"
+input_ns = [0.035, 0.250]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.250]
+input_ns = [0.000, 0.250]
 
 [[timing.port]]
 name = "test_mode"
-input_ns = [0.0, 0.250]
+input_ns = [0.000, 0.250]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.250]
+input_ns = [0.000, 0.250]
 
 [[timing.port]]
 name = "scan_*"
