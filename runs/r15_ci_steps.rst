@@ -1,0 +1,37 @@
+r15: CI step times
+==================
+
+A fresh clone of commit 41a88fa ran ``.ci/run`` in 44 minutes (18:58 to
+19:43), at a lower priority beside the partition's whole sign-off on five
+cores. 36 of 38 steps passed. The two that failed were fixed in 20575ee and
+run again on the same clone, where both passed: ``early_partition`` (the
+port entry for all ports was tighter than the named ones, which the sign-off
+refuses) and ``targets_top`` (the top grid's short M8 edge, now in the
+pending list). A whole CI run on 20575ee was not made, for lack of time.
+
+The critical path is the chain of layout steps, each waiting for the one
+before; everything else runs beside it.
+
+=========================== ========= ========================================
+Step                        Time (s)  Runs
+=========================== ========= ========================================
+layout_partition            1,089     on the critical path
+layout_top                  377       on the critical path
+place_partition, place_top  159, 159  on the critical path
+netsim                      163       on the critical path
+targets_partition           160       on the critical path
+targets_bad                 120       on the critical path
+equiv_partition             87        on the critical path
+mutants_top                 1,323     beside the layouts
+mutants_partition           614       beside the layouts
+early_partition             429       beside the layouts
+coverage_top, _partition    253, 141  beside the layouts
+bench_top, _partition       217, 123  beside the layouts
+equiv_final (four steps)    29 to 149 beside the top's steps
+=========================== ========= ========================================
+
+The partition's routing (about 18 minutes at eight threads) sets the floor.
+CI reaches 30 minutes only if the top stops waiting for the routed
+partition, for example by placing it against the partition's abstract from
+the tree stage, which ``signoff help closing`` warns changes its latency by
+some 40 ps; that was not tried.
