@@ -86,7 +86,8 @@ proc select_nets {} {
 # Repair hold with the select nets held.
 # The nets are named in a file beside the stage's reports, and their drivers are counted
 # before and after, so that the report shows that the repair left them alone.
-proc repair_hold_off_selects {margin buffer_percent report} {
+# Further options go to the repair as given.
+proc repair_hold_off_selects {margin buffer_percent report args} {
     global cts
     set nets [select_nets]
     set names [lmap net $nets {$net getName}]
@@ -97,7 +98,7 @@ proc repair_hold_off_selects {margin buffer_percent report} {
     if {[llength $cts(hold_cells)]} {
         unset_dont_use $cts(hold_cells)
     }
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent {*}$args
     if {[llength $cts(hold_cells)]} {
         set_dont_use $cts(hold_cells)
     }
@@ -206,4 +207,113 @@ proc repair_scan_enable {} {
     repair_design {*}$place(repair_options) -slew_margin $place(repair_slew_margin) -cap_margin $place(repair_cap_margin)
     unset_path_exceptions -from $scan_enable
     set_case_analysis 0 $scan_enable
+}
+
+# Extract the routed wires and time both corners on them.
+# The timer reads extracted parasitics only from a SPEF, which goes to the given file.
+proc time_extracted {spef} {
+    global kit
+    extract_parasitics -ext_model_file $kit(rcx_rules)
+    write_spef $spef
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $spef
+    }
+}
+
+# Nets of the pins past their slew limit, read from a violator report that goes to the given file.
+proc slew_violator_nets {report} {
+    report_check_types -max_slew -violators > $report
+    set block [ord::get_db_block]
+    set nets {}
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+            if {$net ne "NULL"} {
+                dict set nets $net 1
+            }
+        }
+    }
+    close $in
+    dict keys $nets
+}
+
+# Nets on the worst late path of each endpoint whose setup slack is under the margin (ps).
+proc late_path_nets {margin count} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count $count \
+                          -endpoint_path_count 1 -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net]} {
+                set db_net [$block findNet [get_full_name $net]]
+                if {$db_net ne "NULL"} {
+                    dict set nets $db_net 1
+                }
+            }
+        }
+    }
+    dict keys $nets
+}
+
+# Half perimeter of a net's pins and the length of its routed wire, in um.
+proc net_lengths {net} {
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$net getTermBBox]
+    set wire [$net getWire]
+    list [expr {double([$box dx] + [$box dy]) / $unit}] \
+        [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $unit}]
+}
+
+# Signal nets among those given whose wire is longer than ratio times their box plus the
+# allowance (um).
+proc detoured_nets {nets ratio allowance} {
+    set detoured {}
+    foreach net $nets {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        lassign [net_lengths $net] box wire
+        if {$wire > $ratio * $box + $allowance} {
+            lappend detoured $net
+        }
+    }
+    return $detoured
+}
+
+# Route nets again with a bound on their length of ratio times their box plus the
+# allowance (um), and write each net's lengths before and after to the report.
+# Their wires go, the global routes are updated, and the detailed router routes them
+# anew within the bound; markers go to the DRC report.
+proc shorten_nets {nets ratio allowance report drc_report} {
+    global routing
+    set before {}
+    foreach net $nets {
+        lassign [net_lengths $net] box wire
+        dict set before $net [list $box $wire]
+        set_net_routing -max_length [format %.1f [expr {$ratio * $box + $allowance}]] [get_nets [$net getName]]
+    }
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer $routing(min_layer) \
+        -top_routing_layer $routing(max_layer) -verbose 1
+    set out [open $report w]
+    puts $out [format "%-40s %10s %10s %10s" net "box um" "before um" "after um"]
+    set total_before 0.0
+    set total_after 0.0
+    foreach net $nets {
+        lassign [dict get $before $net] box wire
+        lassign [net_lengths $net] - after
+        set total_before [expr {$total_before + $wire}]
+        set total_after [expr {$total_after + $after}]
+        puts $out [format "%-40s %10.1f %10.1f %10.1f" [$net getName] $box $wire $after]
+    }
+    puts $out [format "%d nets, %.1f um of wire before, %.1f um after" [llength $nets] $total_before $total_after]
+    close $out
+    puts [format "Detours: %d nets routed again, %.1f um of wire before, %.1f um after" \
+        [llength $nets] $total_before $total_after]
 }

@@ -147,7 +147,15 @@ set route(routed_repair_rounds) 3
 set route(routed_setup_margin) 10
 set route(routed_hold_margin) 2
 
-# routing ECO: rounds of rerouting the nets at the router's markers
+# routing ECO: detoured nets behind slew misses or on paths under the slack (ps) are
+# routed again within a bound on their length, then the routed repair runs once more, and
+# rounds of rerouting clear the nets at the router's markers
+set route(detour_slack) 20
+set route(detour_paths) 1000
+set route(detour_ratio) 1.5
+set route(detour_allowance) 20
+set route(detour_bound_ratio) 1.2
+set route(detour_bound_allowance) 20
 set route(eco_rounds) 4
 
 # final design

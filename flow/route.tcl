@@ -32,11 +32,14 @@ estimate_parasitics -global_routing
 # repair hold once more on the updated routes
 # Clock nets that the update moved change the skew between neighbouring scan links, so
 # hold is judged again with the new routes, to zero only: with the first round's margin
-# this round took 2,950 cells for a worst miss of 2.5 ps (runs/r13).
+# this round took 2,950 cells for a worst miss of 2.5 ps (runs/r13). Even at zero it
+# padded ends that met hold and took 3,835 cells for 11 that missed, which put the
+# partition 0.13 points over its utilization, so only the ends that miss get cells.
 foreach scene [sta::scenes] {
     if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 0} {
         global_route -start_incremental
-        repair_hold_off_selects $route(hold_again_margin) $cts(hold_buffer_percent) $reports/select_nets_again.rpt
+        repair_hold_off_selects $route(hold_again_margin) $cts(hold_buffer_percent) $reports/select_nets_again.rpt \
+            -hold_missed_only
         detailed_placement
         global_route -end_incremental
         estimate_parasitics -global_routing

@@ -32,13 +32,39 @@ proc marker_nets {report} {
     return $nets
 }
 
-# remove the wires at the markers and route them again, round by round
-# The global routes are updated first, so that the new wires get guides of their own.
 set_global_routing_layer_adjustment $routing(min_layer)-$routing(max_layer) $route(layer_adjustment)
 set report $::env(ROUTE_DRC)
 set start [clock seconds]
+
+# route detoured nets again within a bound on their length
+# The global router takes nets round crowded gcells, and the detailed router keeps the
+# detour: on the partition of r13 the nets behind all its slew misses ran three to four
+# and a half times the box of their pins, and the routed repair's buffers on them were
+# detoured again, so that it undid its rounds (runs/r16). Nets behind a slew miss or on a
+# late path are taken when their wire exceeds the given share of their box.
+time_extracted $stage_dir/detours.spef
+set candidates [lsort -unique [concat [slew_violator_nets $reports/slew_before.rpt] \
+    [late_path_nets $route(detour_slack) $route(detour_paths)]]]
+set detours [detoured_nets $candidates $route(detour_ratio) $route(detour_allowance)]
+if {[llength $detours]} {
+    shorten_nets $detours $route(detour_bound_ratio) $route(detour_bound_allowance) \
+        $reports/detours.rpt $reports/drc_detours.rpt
+    set report $reports/drc_detours.rpt
+} else {
+    puts "Detours: none among [llength $candidates] nets"
+}
+
+# repair timing on the extracted wires once more
+run_hook post_detailed_route
+if {[file exists $reports/drc.rpt]} {
+    set report $reports/drc.rpt
+}
+
+# remove the wires at the markers and route them again, round by round
+# The global routes are updated first, so that the new wires get guides of their own.
 set touched 0
 for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
+    if {[marker_count $report] == 0} break
     set nets [marker_nets $report]
     incr touched [llength $nets]
     puts "Route ECO: round $round, [marker_count $report] markers, [llength $nets] nets routed again"
@@ -52,7 +78,9 @@ for {set round 1} {$round <= $route(eco_rounds)} {incr round} {
         -top_routing_layer $routing(max_layer) -verbose 1
     if {[marker_count $report] == 0} break
 }
-file copy -force $report $reports/drc.rpt
+if {[file normalize $report] ne [file normalize $reports/drc.rpt]} {
+    file copy -force $report $reports/drc.rpt
+}
 set seconds [expr {[clock seconds] - $start}]
 # count what is left
 set markers [marker_count $reports/drc.rpt]
@@ -61,9 +89,15 @@ set unrouted [count_unrouted]
 set wiring "not checked"
 run_hook check_wiring
 set out [open $reports/route.rpt w]
-puts $out "route ECO in [expr {min($round, $route(eco_rounds))}] rounds on $touched nets, $seconds s"
+puts $out "route ECO: [llength $detours] detoured nets, marker rounds [expr {min($round, $route(eco_rounds))}] on $touched nets, $seconds s"
 puts $out "router markers $markers, antenna faults $antennas, unrouted nets $unrouted, wiring faults $wiring"
 close $out
 puts "Route ECO: $markers router markers, $antennas antenna faults, $unrouted unrouted nets, $wiring wiring faults"
 
+# report the timing and limits on the extracted wires
+time_extracted $stage_dir/eco.spef
+report_corner_slack $reports/slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_cells $stage_dir/cells.rpt
+report_utilization $stage_dir/utilization.rpt
 save_stage eco
