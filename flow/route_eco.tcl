@@ -41,10 +41,20 @@ set start [clock seconds]
 # detour: on the partition of r13 the nets behind all its slew misses ran three to four
 # and a half times the box of their pins, and the routed repair's buffers on them were
 # detoured again, so that it undid its rounds (runs/r16). Nets behind a slew miss or on a
-# late path are taken when their wire exceeds the given share of their box.
+# late path are taken when their wire exceeds the given share of their box, and so are
+# the nets of the ports, whose load the level's own constraints only estimate: in r13 the
+# net from rout_data[1020]'s buffer to its pin, 22 um apart, ran 80 um up the east edge
+# and back, and the top read 440 ps of slew at that pin (runs/r16).
 time_extracted $stage_dir/detours.spef
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend port_nets $net
+    }
+}
 set candidates [lsort -unique [concat [slew_violator_nets $reports/slew_before.rpt] \
-    [late_path_nets $route(detour_slack) $route(detour_paths)]]]
+    [late_path_nets $route(detour_slack) $route(detour_paths)] $port_nets]]
 set detours [detoured_nets $candidates $route(detour_ratio) $route(detour_allowance)]
 if {[llength $detours]} {
     shorten_nets $detours $route(detour_bound_ratio) $route(detour_bound_allowance) \
