@@ -72,13 +72,12 @@ set taps(macro_halo) 2.0
 
 # power grid
 # Straps are given as layer, width, spacing in the pair, pitch and offset of the first
-# strap's centre from the core edge. M5 runs at half the M6 pitch, so that every row end
-# lies within 1.35 um of an M5 strap (plan, section Power grid).
+# strap's centre from the core edge.
 set grid(rails) {M1 M2}
 set grid(rail_width) 0.018
 set grid(rail_pitch) 0.54
 set grid(straps) {
-    {M5 0.12 0.072 2.7 0.3}
+    {M5 0.12 0.072 5.4 0.3}
     {M6 0.288 0.096 5.4 0.513}
 }
 set grid(connects) {{M1 M2} {M2 M5} {M5 M6}}
