@@ -212,6 +212,35 @@ while {$calls < 3} {
 }
 set detailed_seconds [expr {[clock seconds] - $start}]
 
+# route detoured nets again within a bound on their length
+# The global router takes nets round crowded gcells and the detailed router keeps the
+# detour, as at the partition (runs/r16). The nets of the ports and of the partitions'
+# pins are taken with those behind slew misses and on late paths.
+set start [clock seconds]
+time_extracted $stage_dir/detours.spef
+set pin_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    lappend pin_nets [$bterm getNet]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            lappend pin_nets [$iterm getNet]
+        }
+    }
+}
+set pin_nets [lsearch -all -inline -not -exact $pin_nets NULL]
+set candidates [lsort -unique [concat [slew_violator_nets $reports/slew_before.rpt] \
+    [late_path_nets $route(detour_slack) $route(detour_paths)] $pin_nets]]
+set detours [detoured_nets $candidates $route(detour_ratio) $route(detour_allowance)]
+if {[llength $detours]} {
+    shorten_nets $detours $route(detour_bound_ratio) $route(detour_bound_allowance) \
+        $reports/detours.rpt $reports/drc.rpt
+} else {
+    puts "Detours: none among [llength $candidates] nets"
+}
+set detour_seconds [expr {[clock seconds] - $start}]
+
 # repair timing on the extracted wires
 set start [clock seconds]
 run_hook post_detailed_route
@@ -227,7 +256,7 @@ set wiring "not checked"
 run_hook check_wiring
 report_wire_length -summary > $reports/wire_length.rpt
 set out [open $reports/route.rpt w]
-puts $out "global route $global_seconds s, detailed route $detailed_seconds s, routed repair $repair_seconds s"
+puts $out "global route $global_seconds s, detailed route $detailed_seconds s, detours [llength $detours] nets in $detour_seconds s, routed repair $repair_seconds s"
 puts $out "congestion report after repair: $overflow_tracks tracks over on $overflow_edges gcell edges"
 puts $out "router markers $markers after $calls calls, antenna faults $antennas, unrouted nets $unrouted, wiring faults $wiring"
 close $out

@@ -206,10 +206,22 @@ set route(repair_cap_margin) 10
 set route(port_buffer) BUFx4_ASAP7_75t_R
 
 # Repair on the extracted routes, where the router offers it, aiming 10 ps beyond zero
-# as at the partition.
+# as at the partition. Hold aims 12 ps beyond: sign-off counts the input budgets from
+# another register's clock than the flow's mean arrival, and read hold at the row input
+# register 10.9 ps worse than the flow did (-4.4 against +6.5 ps at FF, runs/r14).
 set route(routed_repair_rounds) 3
 set route(routed_setup_margin) 10
-set route(routed_hold_margin) 2
+set route(routed_hold_margin) 12
+
+# Detoured nets behind slew misses, on paths under the slack (ps), or at the ports and the
+# partitions' pins, are routed again within a bound on their length before the routed
+# repair, as in the partition's ECO stage.
+set route(detour_slack) 20
+set route(detour_paths) 1000
+set route(detour_ratio) 1.5
+set route(detour_allowance) 20
+set route(detour_bound_ratio) 1.2
+set route(detour_bound_allowance) 20
 
 # final design
 # The kit's SRAMs have no layout, so their cells inside the partition's GDS
