@@ -36,6 +36,23 @@ set_global_routing_layer_adjustment $routing(min_layer)-$routing(max_layer) $rou
 set report $::env(ROUTE_DRC)
 set start [clock seconds]
 
+# hold the bank paths to the specification's margin while this stage repairs
+# The crossbar-to-SRAM and read-to-compare paths must keep 30 ps of setup slack after
+# insertion. Their capture pins, the banks' clock pins and the result registers' clock
+# pins, take that much more setup uncertainty for the detour search and the routed
+# repair below, and the constraints as written come back before the reports. In r16b
+# the read-to-compare paths ended at +21.7 ps, the worst behind an AO32x1 driving 14 fF
+# (runs/r16).
+set bank_cells [get_cells -filter "ref_name == $floorplan(bank_master)" *]
+set bank_clock_pins [concat \
+    [get_pins -of_objects $bank_cells -filter "is_register_clock == 1"] \
+    [get_pins -of_objects [get_cells $place(result_registers)] -filter "is_register_clock == 1"]]
+# The uncertainty of a pin stands in place of the clock's 21 ps (the SDC's), so it is
+# that plus the 30 ps.
+set bank_setup_uncertainty [expr {21 + 30}]
+set_clock_uncertainty -setup $bank_setup_uncertainty $bank_clock_pins
+puts "Route ECO: [llength $bank_clock_pins] bank clock pins at $bank_setup_uncertainty ps of setup uncertainty"
+
 # route detoured nets again within a bound on their length
 # The global router takes nets round crowded gcells, and the detailed router keeps the
 # detour: on the partition of r13 the nets behind all its slew misses ran three to four
@@ -69,6 +86,7 @@ run_hook post_detailed_route
 if {[file exists $reports/drc.rpt]} {
     set report $reports/drc.rpt
 }
+unset_clock_uncertainty -setup $bank_clock_pins
 
 # remove the wires at the markers and route them again, round by round
 # The global routes are updated first, so that the new wires get guides of their own.
@@ -107,6 +125,7 @@ puts "Route ECO: $markers router markers, $antennas antenna faults, $unrouted un
 # report the timing and limits on the extracted wires
 time_extracted $stage_dir/eco.spef
 report_corner_slack $reports/slack.rpt
+report_bank_paths $reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_cells $stage_dir/cells.rpt
 report_utilization $stage_dir/utilization.rpt
