@@ -758,8 +758,7 @@ now, 44 at 3.6 um and 60 at 2.7 um. No M6 track changes, so the pins on the
 spine edge and the top's view of the partition stay as they are.
 
 The grid for the partition is therefore M5 at 2.7 um, with 2.3 mV left of
-its 7 mV. It is not built yet (the routed partition of r13 keeps M5 at
-5.4 um). In the flow's grid section it reads::
+its 7 mV. In the flow's grid section it would read::
 
     set grid(straps) {
         {M5 0.12 0.072 2.7 0.3}
@@ -770,6 +769,16 @@ An M5 pitch of 3.6 um also meets the share on this placement, with 0.5 mV
 left. Where a row ends beside a bank depends on the placement, though, so
 3.6 um is the fallback if the port strip cannot give up the 19 further
 tracks.
+
+The grid at 2.7 um was built in r16a, on the same netlist, placement
+settings and tree as r13b. The port strip could not give up the tracks: the
+global routes read setup -177.9 ps (TNS -9,970 ps) against -85.7 ps (-595
+ps) at 5.4 um, 16% of the die asked for more than detailed routing can fill
+(12% at 5.4 um), and detailed routing still had 1,057 markers after 18
+minutes, where the grid at 5.4 um had none after 9. The run was stopped and
+the flow keeps M5 at 5.4 um (runs/r16). The next attempts are a denser M5
+that leaves out the port strip and the pool channel, and the 3.6 um
+fallback, which takes 19 fewer tracks in the strip; neither is built yet.
 
 Sizes and margins
 -----------------
