@@ -53,6 +53,59 @@ set bank_setup_uncertainty [expr {21 + 30}]
 set_clock_uncertainty -setup $bank_setup_uncertainty $bank_clock_pins
 puts "Route ECO: [llength $bank_clock_pins] bank clock pins at $bank_setup_uncertainty ps of setup uncertainty"
 
+# Read the endpoints of the paths in a report of the form end.
+proc report_endpoints {file} {
+    set names {}
+    set in [open $file]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line -> name]} {
+            lappend names $name
+        }
+    }
+    close $in
+    return $names
+}
+
+# hold the input ports' paths 15 ps beyond the flow's own reading of hold
+# The least input delays count from a register near the mean clock arrival, which the
+# flow and sign-off each pick on their own extraction. In r16c sign-off read hold on
+# four row inputs 13 ps worse than the flow did (-4.8 against +8.2 ps at FF on
+# rin_data[1213]: the reference 8.3 ps earlier, the capture clock 3.2 ps later, runs/r16).
+# The registers that capture an input path with under 20 ps of hold slack take 15 ps
+# more hold uncertainty while this stage repairs (208 of them on r16c).
+time_extracted $stage_dir/detours.spef
+report_checks -path_delay min -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max 20 -format end > $reports/input_hold_ends.rpt
+set input_clock_pins {}
+set seen {}
+foreach name [report_endpoints $reports/input_hold_ends.rpt] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+            if {![dict exists $seen [get_full_name $clock_pin]]} {
+                dict set seen [get_full_name $clock_pin] 1
+                lappend input_clock_pins $clock_pin
+            }
+        }
+    }
+}
+# The SDC's 8 ps of hold uncertainty and the 15 ps
+set input_hold_uncertainty [expr {8 + 15}]
+if {[llength $input_clock_pins]} {
+    set_clock_uncertainty -hold $input_hold_uncertainty $input_clock_pins
+}
+puts "Route ECO: [llength $input_clock_pins] input registers at $input_hold_uncertainty ps of hold uncertainty"
+
+# see the scan enable's tree in the search for slew misses
+# The flow holds scan_en at 0, which leaves its nets without slew; in r16c a detoured
+# net of its tree (98 um box, 245 um of wire) put 398 ps on two clock gates' enables at
+# sign-off (runs/r16). Its paths stay untimed by a false path meanwhile.
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+    set_false_path -from $scan_enable
+}
+
 # route detoured nets again within a bound on their length
 # The global router takes nets round crowded gcells, and the detailed router keeps the
 # detour: on the partition of r13 the nets behind all its slew misses ran three to four
@@ -62,7 +115,6 @@ puts "Route ECO: [llength $bank_clock_pins] bank clock pins at $bank_setup_uncer
 # the nets of the ports, whose load the level's own constraints only estimate: in r13 the
 # net from rout_data[1020]'s buffer to its pin, 22 um apart, ran 80 um up the east edge
 # and back, and the top read 440 ps of slew at that pin (runs/r16).
-time_extracted $stage_dir/detours.spef
 set port_nets {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -70,8 +122,34 @@ foreach bterm [$block getBTerms] {
         lappend port_nets $net
     }
 }
+# The scan enable's buffer tree is taken whole, since the flow reads its slew lower than
+# sign-off does (the net of r16c read under the limit here).
+set tree_nets {}
+if {[llength $scan_enable]} {
+    set front [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        lappend tree_nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend front [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+}
 set candidates [lsort -unique [concat [slew_violator_nets $reports/slew_before.rpt] \
-    [late_path_nets $route(detour_slack) $route(detour_paths)] $port_nets]]
+    [late_path_nets $route(detour_slack) $route(detour_paths)] $port_nets $tree_nets]]
+puts "Route ECO: [llength $candidates] detour candidates, [llength $tree_nets] of them in the scan enable's tree"
+if {[llength $scan_enable]} {
+    unset_path_exceptions -from $scan_enable
+    set_case_analysis 0 $scan_enable
+}
 set detours [detoured_nets $candidates $route(detour_ratio) $route(detour_allowance)]
 if {[llength $detours]} {
     shorten_nets $detours $route(detour_bound_ratio) $route(detour_bound_allowance) \
@@ -87,6 +165,9 @@ if {[file exists $reports/drc.rpt]} {
     set report $reports/drc.rpt
 }
 unset_clock_uncertainty -setup $bank_clock_pins
+if {[llength $input_clock_pins]} {
+    unset_clock_uncertainty -hold $input_clock_pins
+}
 
 # remove the wires at the markers and route them again, round by round
 # The global routes are updated first, so that the new wires get guides of their own.
