@@ -66,14 +66,90 @@ proc report_endpoints {file} {
     return $names
 }
 
+# see the test controls' trees in the search for slew misses
+# The flow holds scan_en and test_mode at 0, which leaves their nets without slew; in
+# r16c a detoured net of test_mode's tree (98 um box, 245 um of wire) put 398 ps on two
+# clock gates' test enables at sign-off (runs/r16). Their paths stay untimed by a false
+# path meanwhile.
+time_extracted $stage_dir/detours.spef
+set test_controls [get_ports -quiet {scan_en test_mode}]
+proc lift_constants {ports} {
+    foreach port $ports {
+        unset_case_analysis $port
+        set_false_path -from $port
+    }
+}
+proc restore_constants {ports} {
+    foreach port $ports {
+        unset_path_exceptions -from $port
+        set_case_analysis 0 $port
+    }
+}
+lift_constants $test_controls
+
+# route detoured nets again within a bound on their length
+# The global router takes nets round crowded gcells, and the detailed router keeps the
+# detour: on the partition of r13 the nets behind all its slew misses ran three to four
+# and a half times the box of their pins, and the routed repair's buffers on them were
+# detoured again, so that it undid its rounds (runs/r16). Nets behind a slew miss or on a
+# late path are taken when their wire exceeds the given share of their box, and so are
+# the nets of the ports, whose load the level's own constraints only estimate: in r13 the
+# net from rout_data[1020]'s buffer to its pin, 22 um apart, ran 80 um up the east edge
+# and back, and the top read 440 ps of slew at that pin (runs/r16).
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend port_nets $net
+    }
+}
+# The test controls' buffer trees are taken whole, since the flow reads their slew lower
+# than sign-off does (the net of r16c read under the limit here).
+set tree_nets {}
+set front {}
+foreach port $test_controls {
+    lappend front [[$block findBTerm [get_full_name $port]] getNet]
+}
+if {[llength $front]} {
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        lappend tree_nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend front [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+}
+set candidates [lsort -unique [concat [slew_violator_nets $reports/slew_before.rpt] \
+    [late_path_nets $route(detour_slack) $route(detour_paths)] $port_nets $tree_nets]]
+puts "Route ECO: [llength $candidates] detour candidates, [llength $tree_nets] of them in the test controls' trees"
+restore_constants $test_controls
+set detours [detoured_nets $candidates $route(detour_ratio) $route(detour_allowance)]
+if {[llength $detours]} {
+    shorten_nets $detours $route(detour_bound_ratio) $route(detour_bound_allowance) \
+        $reports/detours.rpt $reports/drc_detours.rpt
+    set report $reports/drc_detours.rpt
+} else {
+    puts "Detours: none among [llength $candidates] nets"
+}
+
 # hold the input ports' paths 15 ps beyond the flow's own reading of hold
 # The least input delays count from a register near the mean clock arrival, which the
 # flow and sign-off each pick on their own extraction. In r16c sign-off read hold on
 # four row inputs 13 ps worse than the flow did (-4.8 against +8.2 ps at FF on
 # rin_data[1213]: the reference 8.3 ps earlier, the capture clock 3.2 ps later, runs/r16).
 # The registers that capture an input path with under 20 ps of hold slack take 15 ps
-# more hold uncertainty while this stage repairs (208 of them on r16c).
-time_extracted $stage_dir/detours.spef
+# more hold uncertainty while this stage repairs (208 of them on r16c). They are read
+# after the detours are routed again, which shortens some port nets (in r16e the search
+# ran before, and rin_data[1213] fell from over 20 to 8.5 ps after it).
+time_extracted $stage_dir/input_hold.spef
 report_checks -path_delay min -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1 \
     -slack_max 20 -format end > $reports/input_hold_ends.rpt
 set input_clock_pins {}
@@ -96,71 +172,13 @@ if {[llength $input_clock_pins]} {
 }
 puts "Route ECO: [llength $input_clock_pins] input registers at $input_hold_uncertainty ps of hold uncertainty"
 
-# see the scan enable's tree in the search for slew misses
-# The flow holds scan_en at 0, which leaves its nets without slew; in r16c a detoured
-# net of its tree (98 um box, 245 um of wire) put 398 ps on two clock gates' enables at
-# sign-off (runs/r16). Its paths stay untimed by a false path meanwhile.
-set scan_enable [get_ports -quiet scan_en]
-if {[llength $scan_enable]} {
-    unset_case_analysis $scan_enable
-    set_false_path -from $scan_enable
-}
-
-# route detoured nets again within a bound on their length
-# The global router takes nets round crowded gcells, and the detailed router keeps the
-# detour: on the partition of r13 the nets behind all its slew misses ran three to four
-# and a half times the box of their pins, and the routed repair's buffers on them were
-# detoured again, so that it undid its rounds (runs/r16). Nets behind a slew miss or on a
-# late path are taken when their wire exceeds the given share of their box, and so are
-# the nets of the ports, whose load the level's own constraints only estimate: in r13 the
-# net from rout_data[1020]'s buffer to its pin, 22 um apart, ran 80 um up the east edge
-# and back, and the top read 440 ps of slew at that pin (runs/r16).
-set port_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend port_nets $net
-    }
-}
-# The scan enable's buffer tree is taken whole, since the flow reads its slew lower than
-# sign-off does (the net of r16c read under the limit here).
-set tree_nets {}
-if {[llength $scan_enable]} {
-    set front [list [[$block findBTerm scan_en] getNet]]
-    while {[llength $front]} {
-        set net [lindex $front 0]
-        set front [lrange $front 1 end]
-        lappend tree_nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend front [$out getNet]
-                    }
-                }
-            }
-        }
-    }
-}
-set candidates [lsort -unique [concat [slew_violator_nets $reports/slew_before.rpt] \
-    [late_path_nets $route(detour_slack) $route(detour_paths)] $port_nets $tree_nets]]
-puts "Route ECO: [llength $candidates] detour candidates, [llength $tree_nets] of them in the scan enable's tree"
-if {[llength $scan_enable]} {
-    unset_path_exceptions -from $scan_enable
-    set_case_analysis 0 $scan_enable
-}
-set detours [detoured_nets $candidates $route(detour_ratio) $route(detour_allowance)]
-if {[llength $detours]} {
-    shorten_nets $detours $route(detour_bound_ratio) $route(detour_bound_allowance) \
-        $reports/detours.rpt $reports/drc_detours.rpt
-    set report $reports/drc_detours.rpt
-} else {
-    puts "Detours: none among [llength $candidates] nets"
-}
-
 # repair timing on the extracted wires once more
+# The repair lifts scan_en's constant itself; test_mode's is lifted here, so that its
+# tree's slew is repaired too.
+set test_mode [get_ports -quiet test_mode]
+lift_constants $test_mode
 run_hook post_detailed_route
+restore_constants $test_mode
 if {[file exists $reports/drc.rpt]} {
     set report $reports/drc.rpt
 }
