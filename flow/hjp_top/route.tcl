@@ -241,9 +241,45 @@ if {[llength $detours]} {
 }
 set detour_seconds [expr {[clock seconds] - $start}]
 
+# hold the input ports' late paths 10 ps beyond the flow's own reading of setup
+# The largest input delays count from a register near the mean clock arrival, which the
+# flow and sign-off each pick on their own extraction. In r17c sign-off read setup on
+# rin_data[739] into the row input register 6 ps worse than the flow did (-3.4 against
+# +2.9 ps at SS), where the flow read hold +38.7 ps behind eight hold buffers of an
+# earlier stage (runs/r17). The registers that capture an input path with under 15 ps of
+# setup slack take 10 ps more setup uncertainty while the routed repair runs, so that it
+# takes such padding out again.
+time_extracted $stage_dir/input_setup.spef
+report_checks -path_delay max -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max 15 -format end > $reports/input_setup_ends.rpt
+set input_clock_pins {}
+set seen {}
+set in [open $reports/input_setup_ends.rpt]
+foreach line [split [read $in] \n] {
+    if {![regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+        if {![dict exists $seen [get_full_name $clock_pin]]} {
+            dict set seen [get_full_name $clock_pin] 1
+            lappend input_clock_pins $clock_pin
+        }
+    }
+}
+close $in
+# The SDC's 21 ps of setup uncertainty and the 10 ps
+set input_setup_uncertainty [expr {21 + 10}]
+if {[llength $input_clock_pins]} {
+    set_clock_uncertainty -setup $input_setup_uncertainty $input_clock_pins
+}
+puts "Route: [llength $input_clock_pins] input registers at $input_setup_uncertainty ps of setup uncertainty"
+
 # repair timing on the extracted wires
 set start [clock seconds]
 run_hook post_detailed_route
+if {[llength $input_clock_pins]} {
+    unset_clock_uncertainty -setup $input_clock_pins
+}
 set repair_seconds [expr {[clock seconds] - $start}]
 set markers [router_markers $reports/drc.rpt]
 
