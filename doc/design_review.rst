@@ -207,9 +207,11 @@ passes in the sign-off's bench check at both levels.
      - medium
      - Port budgets from the top's routed arrivals in both orientations,
        chains ordered by clock leaf, hold cells reported at every stage,
-       utilization held within 1 point.
-     - runs/r13: 17,409 hold cells, 63.13%, 0.13 points over.
-     - open
+       utilization held within 1 point; the second hold round on the
+       global routes pads only the ends that miss.
+     - runs/r13: 17,409 hold cells, 63.13%; runs/r16 (r16f): 13,571 hold
+       cells (944 um2), 62.91%, the target check passes.
+     - closed
    * - C2
      - The partition's clock tree spreads from about 30 ps at the tree to
        85 ps routed, which drives hold padding and port skew.
@@ -224,36 +226,51 @@ passes in the sign-off's bench check at both levels.
      - medium
      - Least and some largest delays taken from the top (the plan, section
        Port budgets); table-load data registers in the port strip; the top
-       buffers far-reaching partition outputs at their pins.
-     - runs/r13, runs/r14: partition setup -9.1 ps (no port path), top
-       setup +7.9 ps; top slew 40 pins and minimum period -18.3 ps remain.
-     - open
+       buffers far-reaching partition outputs at their pins. Detoured port
+       nets routed again within a length bound at both levels, and input
+       paths held 15 ps (partition) and 12 ps (top) beyond the flow's hold,
+       since sign-off picks the budgets' reference register on its own
+       extraction.
+     - runs/r16: partition sign-off setup +17.7 ps, hold +3.4 ps; runs/r17:
+       the top's slew, hold and minimum period met on r16c. Flat timing on
+       these layouts: see the run table.
+     - closed
    * - C4
      - Scan enable slew, 595 ps on four pins, unrepaired under case
        analysis.
      - medium
      - The scan enable's tree is repaired with its constant lifted at the
        tree, global-route and routed stages.
-     - runs/r13: no scan flip-flop's SE pin among the 38 slew misses (the
-       buffers of the scan-enable tree were not told apart).
-     - open
+     - runs/r13: no scan flip-flop's SE pin among the 38 slew misses;
+       runs/r16: six clock gates' test enables (398 ps) behind a detoured
+       net of ``test_mode``'s tree, mended in r16f by routing both test
+       controls' trees again and repairing ``test_mode``'s with its constant
+       lifted; no slew miss at sign-off.
+     - closed
    * - C5
      - Bank paths under their 30 ps targets.
      - medium
-     - Placement and repair of r13.
-     - runs/r13: crossbar to SRAM +79.4 ps, read to compare +30.4 ps.
+     - Placement and repair of r13; from r16c the ECO stage holds the bank
+       paths to 30 ps by a flow-only setup uncertainty on their capture
+       pins.
+     - runs/r13: crossbar to SRAM +79.4 ps, read to compare +30.4 ps;
+       runs/r16 (r16f): +72.6 ps and +43.3 ps (r16b without the margin:
+       +21.7 ps).
      - closed
    * - C6
      - Static IR drop over the shares.
      - medium
      - Grids derived from the current (the plan, section Power grid).
-     - runs/r14: top 1.85% and 1.96%; partition 1.05% and 1.00% on r13 with
-       M5 at 5.4 um; M5 at 2.7 um derived for 0.67% and not built.
+     - runs/r14: top 1.85% and 1.96%; runs/r17: top 1.54% and 1.35%;
+       partition 1.05% and 1.00% with M5 at 5.4 um; M5 at 2.7 um (derived
+       for 0.67%) built in r16a crowded the port strip past what the router
+       clears and was stopped.
      - open
    * - C7
      - The top read a stale partition record.
      - medium
-     - The partition's whole run with ``--record`` on r13b, alone, before the
+     - The partition's whole run with ``--record``, alone, before the
        top's.
-     - runs/r13 (partition); the top's whole run on r14 is not run.
+     - runs/r16 (the partition's whole run on r16f); the top's whole run on
+       r17c is not run.
      - open

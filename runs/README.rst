@@ -19,6 +19,8 @@ r11  both           sign-off     -20.3      -425      +1.6    0         0     wh
 r12  hjp_top        routed       +10.7      0         +11.5   0         0     grid via stacks
 r13  hjp_partition  routed       -18.3      -80       +3.6    0         0     budgets, leaves
 r14  hjp_top        routed       +6.1       0         +6.5    0         0     grid from current
+r16  hjp_partition  routed       +7.6       0         +2.9    0         0     detours, ECO
+r17  hjp_top        routed       +2.9       0         +13.2   0         0     on r16f
 ==== ============== ============ ========== ========= ======= ========= ===== ===============
 
 Timing is at SS with ideal clocks and placement wire estimates, 21 ps of
@@ -36,4 +38,6 @@ cut to four rows, with the top's whole run and flat timing on them. Run
 r13 gives the flow's figures of the partition's layout r13b, with the port
 budgets taken from the top and the chains ordered by clock leaf, and r14
 the top's flow figures on that partition with the grid derived from the
-current.
+current. Run r16 gives the flow's figures of the partition's layout r16f,
+whose ECO stage routes detoured nets again and repairs the bank paths and
+input holds with flow-only margins, and r17 those of the top on it (r17c).
