@@ -89,12 +89,6 @@ OWN_CHECKS = check-route-hjp_partition check-route-hjp_top check-targets-hjp_par
     scan-map scan-shift-hjp_partition scan-shift-hjp_top xprop-hjp_partition xprop-hjp_top \
     bist-netlist-hjp_partition bist-netlist-hjp_top flat-timing
 
-# Write runs/signoff.csv from each level's last whole run, named by its run record
-SIGNOFF_FIGURE_RUNS ?= hjp_partition=r16 hjp_top=r12
-signoff-figures:
-	python3 scripts/signoff_figures.py --out runs/signoff.csv \
-	    $(foreach entry,$(SIGNOFF_FIGURE_RUNS),$(word 1,$(subst =, ,$(entry)))=$(BUILD)/signoff/$(word 1,$(subst =, ,$(entry)))/report.json=$(word 2,$(subst =, ,$(entry))))
-
 signoff: layout-hjp_partition layout-hjp_top
 	@failed=""; \
 	for level in $(LEVELS); do \
