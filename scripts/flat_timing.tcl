@@ -194,6 +194,14 @@ foreach mode $modes {
         set ::clock_arrival::referenced {}
     }
     read_sdc $sdc
+    # The top leaves the paths into the partitions' bist_en pins untimed (its SDC, backed
+    # by the bench check hjp_top_bist_static), and each partition times no path from its
+    # bist_en port, which every mode holds constant. At the top these pins are block
+    # pins; here they are hierarchical, which no -to can name, so the same paths are cut
+    # through them.
+    if {$scope eq "flat"} {
+        set_false_path -through [get_pins {u_part*/bist_en}]
+    }
     set_propagated_clock [all_clocks]
     progress "mode $mode constrained"
 }
