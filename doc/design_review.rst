@@ -232,8 +232,8 @@ passes in the sign-off's bench check at both levels.
        since sign-off picks the budgets' reference register on its own
        extraction.
      - runs/r16: partition sign-off setup +17.7 ps, hold +3.4 ps; runs/r17:
-       the top's slew, hold and minimum period met on r16c. Flat timing on
-       these layouts: see the run table.
+       the top's slew, hold and minimum period met (r17d); flat timing
+       +10.8 ps setup and +5.3 ps hold in shift (runs/r17).
      - closed
    * - C4
      - Scan enable slew, 595 ps on four pins, unrepaired under case

@@ -144,9 +144,30 @@ Slew over 320 ps (pins, worst)      38, 530 ps  6, 398 ps   6, 397 ps   0
 The hold misses of r16c and r16e were four row inputs into the row port
 register (``rin_data[1213]`` the worst), and the slew misses the test
 enables of six clock gates behind one detoured net of ``test_mode``'s tree.
-r16f meets both. The partition's whole sign-off with ``--record`` on r16f
-is in the run table (``runs/signoff.csv``).
+r16f meets both.
 
-Still open on the partition: static IR drop (1.05% against 1%, grid
-unchanged, see above) and the port skew, which the whole run judges.
+Whole sign-off with ``--record`` on r16f
+----------------------------------------
+
+``signoff run signoff/hjp_partition.toml -j 8 --record``, alone on the
+machine but for layout and check runs of the top and flat timing, took 1 h 32 min (``runs/signoff.csv``
+is its record). Its verdict is SIGNOFF FAIL: 26 checks passed (drc, lvs,
+routing, equiv, rtl, gatesim, bench, coverage, mutants, slack, electrical,
+corners, parasitics, power, macros, grid, crossings, sdc, constrained,
+exceptions among them), and ``ir`` and ``clocks`` failed:
+
+- ``ir``: VDD 1.0023% against 1%, at ``macro_clock_buffer17333`` (214.4,
+  98.6), on the pending list. VSS now meets its share, so its pending row,
+  read at the run's start, failed as stale; it is removed.
+- ``clocks``: the port skew now passes (34.5 ps against 35.7 ps at SS, 0 of
+  3,606 port registers over), so its pending row failed as stale and is
+  removed. New: 18 clock pins of one leaf net read 117.7 ps of slew at TT
+  against 60 ps. The net (``clknet_leaf_24__029856_``, a BUFx12 with 29
+  sinks in a 54 um box) has 181 um of wire on r16, against 105 um on r13b:
+  the route stage detoured it, and the ECO stage's detour pass takes signal
+  nets only. Taking the clock nets into that pass is the next fix.
+
+The two stale rows are removed; the run was not repeated with the
+corrected list. Setup +17.7 ps and hold +3.4 ps in every mode, power
+201.2 mW (202.0 in r11).
 

@@ -61,5 +61,34 @@ VSS) meets its 2% share, and with the partition's 1.0023% (r16f) the
 subsystem adds up to 2.54% against the 3% of the specification. r17d
 changes only the routed repair of r17c, and its IR was not run.
 
+Flat timing
+-----------
+
+``make flat-timing`` (the project's own flat run in sta, both levels' final
+netlists and SPEF, each partition copy by its orientation) on r16f and
+r17d first read setup -971.2 ps at SS in func and bist: it timed the BIST
+controller's mode registers through the partitions' ``bist_en`` pins into
+every bank's data select. The top's constraints cut those paths at the
+block pins and each partition holds ``bist_en`` constant in every mode, but
+in the flat netlist the pins are hierarchical and no ``-to`` names them.
+The flat script now cuts the same paths through the pins, and the four
+flat sessions of func and bist were run again (the shift sessions ran
+before the cut, which can only remove paths):
+
+=========== ======= ============== ============ =============== ===============
+Corner      Mode    Check          Flat (ps)    Levels alone    Across R0, MY
+=========== ======= ============== ============ =============== ===============
+SS          func    setup          +10.8        +10.0           +66.4, +67.2
+SS          bist    setup          +10.8        +10.0           +66.4, +67.2
+SS          shift   setup          +204.7       +204.7          +6,973, +6,752
+FF          func    hold           +5.4         +5.4            +33.3, +26.5
+FF          bist    hold           +5.4         +5.4            +33.3, +26.5
+FF          shift   hold           +5.3         +0.7            +49.2, +52.2
+=========== ======= ============== ============ =============== ===============
+
+Flat timing meets setup and hold in every mode on these layouts; r12's
+misses (-4.4 ps setup, -1.4 ps hold in shift) are gone. The table is
+``build/flat/flat_timing.rpt``.
+
 Not run here: the top's whole sign-off (its ``drc`` alone takes most of
 two hours) and therefore its record; see the run table for what ran.
