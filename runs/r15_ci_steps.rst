@@ -35,3 +35,8 @@ CI reaches 30 minutes only if the top stops waiting for the routed
 partition, for example by placing it against the partition's abstract from
 the tree stage, which ``signoff help closing`` warns changes its latency by
 some 40 ps; that was not tried.
+
+A later fresh clone, of commit 9221012 (the flow of r16f and r17d, with the
+partition's longer ECO stage and the top's detour pass), ran all 38 steps
+and passed them in 2,385 s (39.8 minutes) with an empty HOME, while the
+machine ran nothing else but flat timing sessions of three threads.
