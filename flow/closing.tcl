@@ -266,12 +266,12 @@ proc net_lengths {net} {
         [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $unit}]
 }
 
-# Signal nets among those given whose wire is longer than ratio times their box plus the
-# allowance (um).
-proc detoured_nets {nets ratio allowance} {
+# Nets of the given type among those given whose wire is longer than ratio times their
+# box plus the allowance (um).
+proc detoured_nets {nets ratio allowance {type SIGNAL}} {
     set detoured {}
     foreach net $nets {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        if {[$net isSpecial] || [$net getSigType] ne $type || [$net getWire] eq "NULL"} {
             continue
         }
         lassign [net_lengths $net] box wire
@@ -282,17 +282,47 @@ proc detoured_nets {nets ratio allowance} {
     return $detoured
 }
 
-# Route nets again with a bound on their length of ratio times their box plus the
-# allowance (um), and write each net's lengths before and after to the report.
-# Their wires go, the global routes are updated, and the detailed router routes them
-# anew within the bound; markers go to the DRC report.
-proc shorten_nets {nets ratio allowance report drc_report} {
-    global routing
-    set before {}
+# A bound on each net's length of ratio times its box plus the allowance (um), as a list of
+# net and bound pairs for shorten_nets.
+proc length_bounds {nets ratio allowance} {
+    set bounds {}
     foreach net $nets {
         lassign [net_lengths $net] box wire
+        lappend bounds $net [expr {$ratio * $box + $allowance}]
+    }
+    return $bounds
+}
+
+# Clock nets that reach a register clock pin whose slew, the worst of the loaded corners,
+# exceeds the limit (ps).
+proc slow_clock_nets {limit} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $limit} {
+            set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                dict set nets $net 1
+            }
+        }
+    }
+    dict keys $nets
+}
+
+# Route nets again, each within its bound on length (um), given as net and bound pairs,
+# and write each net's lengths before and after to the report.
+# Their wires go, the global routes are updated, and the detailed router routes them
+# anew within the bound; markers go to the DRC report.
+proc shorten_nets {bounds report drc_report} {
+    global routing
+    set before {}
+    set nets {}
+    foreach {net bound} $bounds {
+        lassign [net_lengths $net] box wire
         dict set before $net [list $box $wire]
-        set_net_routing -max_length [format %.1f [expr {$ratio * $box + $allowance}]] [get_nets [$net getName]]
+        lappend nets $net
+        set_net_routing -max_length [format %.1f $bound] [get_nets [$net getName]]
     }
     global_route -start_incremental
     foreach net $nets {

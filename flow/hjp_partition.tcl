@@ -84,6 +84,10 @@ set grid(connects) {{M1 M2} {M2 M5} {M5 M6}}
 set grid(pin_layer) M6
 set grid(macro_connects) {{M4 M5}}
 set grid(macro_halo) 2.0
+# Row segments that end at a macro's halo get an extra strap pair just inside the end
+# when the nearest strap of the first layer is further than the reach (um).
+set grid(row_end_reach) 2.0
+set grid(row_end_inset) 0.35
 
 # routing
 set routing(min_layer) M2
@@ -156,6 +160,10 @@ set route(detour_ratio) 1.5
 set route(detour_allowance) 20
 set route(detour_bound_ratio) 1.2
 set route(detour_bound_allowance) 20
+# clock nets are taken at the same ratios when a register clock pin on them reads more
+# slew (ps, worst corner) than the aim, which keeps 10 ps of the clock slew limit (60 ps
+# at TT, about 5% more at SS on the leaves of r16f)
+set route(clock_slew_aim) 50
 set route(eco_rounds) 4
 
 # final design

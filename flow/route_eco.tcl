@@ -132,9 +132,18 @@ set candidates [lsort -unique [concat [slew_violator_nets $reports/slew_before.r
 puts "Route ECO: [llength $candidates] detour candidates, [llength $tree_nets] of them in the test controls' trees"
 restore_constants $test_controls
 set detours [detoured_nets $candidates $route(detour_ratio) $route(detour_allowance)]
+set bounds [length_bounds $detours $route(detour_bound_ratio) $route(detour_bound_allowance)]
+# Clock nets too: in r16f the route stage took one leaf net (29 registers in a 54 um box)
+# round to 181 um of wire, and sign-off read 117.7 ps of slew at TT on its clock pins
+# against 60 (the flow read 120.3 there, and 127.1 at SS). Clock nets are taken at the
+# same ratios when a register clock pin on them reads more slew than the aim.
+set clock_detours [detoured_nets [slow_clock_nets $route(clock_slew_aim)] \
+    $route(detour_ratio) $route(detour_allowance) CLOCK]
+puts "Route ECO: [llength $clock_detours] detoured clock nets over $route(clock_slew_aim) ps of slew"
+lappend bounds {*}[length_bounds $clock_detours $route(detour_bound_ratio) $route(detour_bound_allowance)]
+set detours [concat $detours $clock_detours]
 if {[llength $detours]} {
-    shorten_nets $detours $route(detour_bound_ratio) $route(detour_bound_allowance) \
-        $reports/detours.rpt $reports/drc_detours.rpt
+    shorten_nets $bounds $reports/detours.rpt $reports/drc_detours.rpt
     set report $reports/drc_detours.rpt
 } else {
     puts "Detours: none among [llength $candidates] nets"

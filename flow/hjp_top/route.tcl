@@ -234,7 +234,7 @@ set candidates [lsort -unique [concat [slew_violator_nets $reports/slew_before.r
     [late_path_nets $route(detour_slack) $route(detour_paths)] $pin_nets]]
 set detours [detoured_nets $candidates $route(detour_ratio) $route(detour_allowance)]
 if {[llength $detours]} {
-    shorten_nets $detours $route(detour_bound_ratio) $route(detour_bound_allowance) \
+    shorten_nets [length_bounds $detours $route(detour_bound_ratio) $route(detour_bound_allowance)] \
         $reports/detours.rpt $reports/drc.rpt
 } else {
     puts "Detours: none among [llength $candidates] nets"
