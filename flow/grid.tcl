@@ -26,7 +26,7 @@ proc build_grid {extra_offsets} {
     lassign [lindex $grid(straps) 0] layer width spacing pitch
     foreach offset $extra_offsets {
         add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
-            -offset $offset -number_of_straps 1
+            -offset $offset -number_of_straps 1 -nets $grid(row_end_nets)
     }
     foreach pair $grid(connects) {
         add_pdn_connect -grid core -layers $pair
@@ -98,7 +98,7 @@ proc row_end_offsets {} {
         if {$high != [$core xMax]} {
             set near [expr {[llength $inside] ? [tcl::mathfunc::min {*}[lmap c $inside {expr {$x1 - $c}}]] : 1e9}]
             if {$near > $reach} {
-                lappend added [expr {$x1 - $inset - $width - $spacing}]
+                lappend added [expr {$x1 - $inset - ([llength $grid(row_end_nets)] > 1 ? $width + $spacing : 0)}]
             }
         }
     }

@@ -84,10 +84,11 @@ set grid(connects) {{M1 M2} {M2 M5} {M5 M6}}
 set grid(pin_layer) M6
 set grid(macro_connects) {{M4 M5}}
 set grid(macro_halo) 2.0
-# Row segments that end at a macro's halo get an extra strap pair just inside the end
-# when the nearest strap of the first layer is further than the reach (um).
-set grid(row_end_reach) 2.0
+# Row segments that end at a macro's halo get an extra strap of the given nets just inside
+# the end when the nearest power strap of the first layer is further than the reach (um).
+set grid(row_end_reach) 3.0
 set grid(row_end_inset) 0.35
+set grid(row_end_nets) {VDD VSS}
 
 # routing
 set routing(min_layer) M2
