@@ -46,12 +46,12 @@ proc build_grid {extra_offsets} {
 
 # Offsets for extra strap pairs where a row segment ends at a macro's halo more than the
 # reach from the nearest strap of the first layer (um).
-# Rows stop at the macros' halos, and the regular straps fall where they fall: in r16f a
-# segment between two banks had no strap over it at all, and the rows of the pool channel
-# began 3.9 um from the nearest one, a rail of 0.018 um that fed the pool's clock buffers
-# there. Sign-off read its worst drop, 1.0023% on VDD, at such a row end (runs/r18). A pair
-# is set just inside each such end, its power strap nearest to the end at the west and its
-# ground strap nearest at the east. Ends at the core's edges are left to the regular straps.
+# Rows stop at the macros' halos, and the regular straps fall where they fall: in r16f the
+# rows of the pool channel began 3.9 um from the nearest one, a rail of 0.018 um that fed
+# the pool's clock buffers there, and those of the bank channels up to 4.3 um. Sign-off
+# read its worst drop, 1.0023% on VDD, at such a row end (runs/r18). A pair is set just
+# inside each such end, its power strap nearest to the end at the west and its ground
+# strap nearest at the east. Ends at the core's edges are left to the regular straps.
 proc row_end_offsets {} {
     global grid
     set block [ord::get_db_block]
