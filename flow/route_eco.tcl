@@ -183,10 +183,11 @@ puts "Route ECO: [llength $input_clock_pins] input registers at $input_hold_unce
 
 # repair timing on the extracted wires once more
 # The repair lifts scan_en's constant itself; test_mode's is lifted here, so that its
-# tree's slew is repaired too. Hold is aimed 5 ps beyond zero here, against the route
-# stage's 2: on r18e this stage ended at +2.1 ps at FF and sign-off read two ends 2.7 ps
-# worse (-0.6 ps on a row-to-row link at FF, runs/r18).
-set route(routed_hold_margin) [expr {max($route(routed_hold_margin), 5)}]
+# tree's slew is repaired too. Hold is aimed 10 ps beyond zero here, against the route
+# stage's 2: sign-off read a row-to-row link at FF 6.2 ps worse than the flow (-0.6
+# against +5.6 ps on r18f), its capture clock 6.3 ps later behind a 118 um trunk net
+# whose buffer the flow timed at 40.8 ps and sign-off at 46.5 (runs/r18).
+set route(routed_hold_margin) [expr {max($route(routed_hold_margin), 10)}]
 set test_mode [get_ports -quiet test_mode]
 lift_constants $test_mode
 run_hook post_detailed_route
