@@ -259,7 +259,15 @@ foreach line [split [read $in] \n] {
     if {![regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {![llength $pin]} continue
-    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+    # A clock gate's clock pin is no register clock: its input on the clock network
+    # serves. In r19b sign-off read rin_valid into the row input's clock gate enable
+    # 7.7 ps worse than the flow (-7.1 against +0.6 ps at SS), which took no margin.
+    set cell [get_cells -of_objects $pin]
+    set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    if {![llength $clock_pins]} {
+        set clock_pins [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"]
+    }
+    foreach clock_pin $clock_pins {
         if {![dict exists $seen [get_full_name $clock_pin]]} {
             dict set seen [get_full_name $clock_pin] 1
             lappend input_clock_pins $clock_pin
