@@ -241,17 +241,18 @@ if {[llength $detours]} {
 }
 set detour_seconds [expr {[clock seconds] - $start}]
 
-# hold the input ports' late paths 10 ps beyond the flow's own reading of setup
+# hold the input ports' late paths 20 ps beyond the flow's own reading of setup
 # The largest input delays count from a register near the mean clock arrival, which the
 # flow and sign-off each pick on their own extraction. In r17c sign-off read setup on
 # rin_data[739] into the row input register 6 ps worse than the flow did (-3.4 against
 # +2.9 ps at SS), where the flow read hold +38.7 ps behind eight hold buffers of an
-# earlier stage (runs/r17). The registers that capture an input path with under 15 ps of
-# setup slack take 10 ps more setup uncertainty while the routed repair runs, so that it
-# takes such padding out again.
+# earlier stage (runs/r17); in r19c, with 10 ps here, it read rin_data[565] 8.7 ps worse
+# (-1.0 against +7.7 ps, runs/r19). The registers and clock gates that capture an input
+# path with under 25 ps of setup slack take 20 ps more setup uncertainty while the routed
+# repair runs, so that it takes such padding out again.
 time_extracted $stage_dir/input_setup.spef
 report_checks -path_delay max -from [all_inputs] -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max 15 -format end > $reports/input_setup_ends.rpt
+    -slack_max 25 -format end > $reports/input_setup_ends.rpt
 set input_clock_pins {}
 set seen {}
 set in [open $reports/input_setup_ends.rpt]
@@ -275,8 +276,8 @@ foreach line [split [read $in] \n] {
     }
 }
 close $in
-# The SDC's 21 ps of setup uncertainty and the 10 ps
-set input_setup_uncertainty [expr {21 + 10}]
+# The SDC's 21 ps of setup uncertainty and the 20 ps
+set input_setup_uncertainty [expr {21 + 20}]
 if {[llength $input_clock_pins]} {
     set_clock_uncertainty -setup $input_setup_uncertainty $input_clock_pins
 }
