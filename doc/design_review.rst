@@ -210,7 +210,8 @@ passes in the sign-off's bench check at both levels.
        utilization held within 1 point; the second hold round on the
        global routes pads only the ends that miss.
      - runs/r13: 17,409 hold cells, 63.13%; runs/r16 (r16f): 13,571 hold
-       cells (944 um2), 62.91%, the target check passes.
+       cells (944 um2), 62.91%; runs/r18 (r18g): 11,003 hold cells
+       (725 um2), 62.87%, the target check passes.
      - closed
    * - C2
      - The partition's clock tree spreads from about 30 ps at the tree to
@@ -218,7 +219,9 @@ passes in the sign-off's bench check at both levels.
      - medium
      - A clock structure by region (trunk to the port strip, the pool and
        the bank rows, balanced gated branches). Not built.
-     - runs/r13 (spread measured); no run of the fix.
+     - runs/r13 (spread measured); runs/r18: port skew at SS 53.3 ps
+       against 35.7 on r18g, behind one BUFx4 of the tree that drives
+       43.4 fF (pending); no run of the fix.
      - open
    * - C3
      - Port paths: the partition's budgets disagreed with the top's
@@ -231,9 +234,11 @@ passes in the sign-off's bench check at both levels.
        paths held 15 ps (partition) and 12 ps (top) beyond the flow's hold,
        since sign-off picks the budgets' reference register on its own
        extraction.
-     - runs/r16: partition sign-off setup +17.7 ps, hold +3.4 ps; runs/r17:
-       the top's slew, hold and minimum period met (r17d); flat timing
-       +10.8 ps setup and +5.3 ps hold in shift (runs/r17).
+     - runs/r18: partition sign-off setup +45.8 ps, hold +3.5 ps (r18g);
+       runs/r19: the top's slack and slew met on r19d (setup +0.7 ps, hold
+       +10.2 ps), with clock gates that capture input paths in the input
+       margin; flat timing +10.8 ps setup and +5.3 ps hold in shift on
+       r16f and r17d (runs/r17), not run on r18g and r19d.
      - closed
    * - C4
      - Scan enable slew, 595 ps on four pins, unrepaired under case
@@ -255,7 +260,7 @@ passes in the sign-off's bench check at both levels.
        pins.
      - runs/r13: crossbar to SRAM +79.4 ps, read to compare +30.4 ps;
        runs/r16 (r16f): +72.6 ps and +43.3 ps (r16b without the margin:
-       +21.7 ps).
+       +21.7 ps); runs/r18 (r18g): +90.1 ps and +46.7 ps.
      - closed
    * - C6
      - Static IR drop over the shares.
@@ -264,13 +269,15 @@ passes in the sign-off's bench check at both levels.
      - runs/r14: top 1.85% and 1.96%; runs/r17: top 1.54% and 1.35%;
        partition 1.05% and 1.00% with M5 at 5.4 um; M5 at 2.7 um (derived
        for 0.67%) built in r16a crowded the port strip past what the router
-       clears and was stopped.
+       clears and was stopped; runs/r18: strap pairs at the row ends beside
+       macros, partition 0.61% and 0.63% at sign-off (r18g). The top's drop
+       is not measured on r19d.
      - open
    * - C7
      - The top read a stale partition record.
      - medium
      - The partition's whole run with ``--record``, alone, before the
        top's.
-     - runs/r16 (the partition's whole run on r16f); the top's whole run on
-       r17c is not run.
+     - runs/r16 (the partition's whole run on r16f), runs/r18 (on r18g,
+       FAIL on port skew); the top's whole run on r19d is not run.
      - open

@@ -37,10 +37,11 @@ Ports of ``hjp_top``               Connect to
 
 The design is not signed off. The figures below come from the runs named
 beside them (recorded in ``runs/``) and from ``runs/signoff.csv``, which
-holds the last whole sign-off of each level: run r16 (layout r16f) for
-``hjp_partition`` and run r12 for ``hjp_top``. The top's layout r17d, which
-the hand-off carries, has had only the sign-off's slack, electrical, grid
-and IR checks (runs r17).
+holds the last whole sign-off of each level: run r18 (layout r18g) for
+``hjp_partition``, which fails only the port skew at SS (53.3 ps against
+35.7), and run r12 for ``hjp_top``. The top's layout r19d, which the
+hand-off carries, has had only the sign-off's slack and electrical checks
+(run r19).
 
 Clocks
 ------
@@ -167,7 +168,7 @@ tester's pins to the west.
 The keep-out at x 315.144 to 360.144 and y 0 to 60, on the south edge across
 the end of the spine, is reserved for the chip's thermal and process
 monitor at the engine's hot spot. The subsystem puts no cells and no routing
-on M1 to M7 there (checked on the final layout of run r17), and its
+on M1 to M7 there (checked on the final layout of run r19), and its
 abstract has no obstruction there on those layers. Reach the monitor from
 the south edge. The subsystem's M8 and M9 grid passes over it.
 
@@ -183,7 +184,7 @@ its power pins on M6, joined by the top's M7 straps.
 =================================== ============ ==============================
 Level                               Power        Source
 =================================== ============ ==============================
-``hjp_partition``, one copy         201.2 mW     Sign-off power check, run r16
+``hjp_partition``, one copy         201.8 mW     Sign-off power check, run r18
 ``hjp_top``, four partitions        857.3 mW     Sign-off power check, run r12
 included
 SRAMs of one partition              47 mW        16 x 2.0 + 6 x 2.5 mW
@@ -191,9 +192,9 @@ SRAMs of one partition              47 mW        16 x 2.0 + 6 x 2.5 mW
 
 The static IR drop budget is 3% per rail at the typical corner, 1% inside a
 partition and 2% at the top, and the chip's own drop comes on top of it.
-The partition reads 1.0023% on ``VDD`` and meets its share on ``VSS``
-(run r16), and the top 1.54% on ``VDD`` and 1.50% on ``VSS`` (run r17, on
-the r16 partition), 2.54% in all.
+The partition reads 0.61% on ``VDD`` and 0.63% on ``VSS`` (run r18), and
+the top read 1.54% on ``VDD`` and 1.50% on ``VSS`` on its layout r17c (run
+r17), 2.17% in all; the top's drop was not measured on r19d.
 
 Scan and BIST
 -------------
@@ -228,13 +229,16 @@ Timing
 ================================== ============ ================= ======
 Figure                             Limit        Measured          Run
 ================================== ============ ================= ======
-Partition setup at SS              WNS >= 0     +17.7 ps          r16
-Partition hold at FF               WNS >= 0     +3.4 ps           r16
-Top setup at SS                    WNS >= 0     +4.9 ps           r17
-Top hold at FF                     WNS >= 0     +13.7 ps          r17
-Flat setup at SS, func and bist    WNS >= 0     +10.8 ps          r17
-Flat hold at FF, shift             WNS >= 0     +5.3 ps           r17
+Partition setup at SS              WNS >= 0     +45.8 ps          r18
+Partition hold at FF               WNS >= 0     +3.5 ps           r18
+Top setup at SS                    WNS >= 0     +0.7 ps           r19
+Top hold at FF                     WNS >= 0     +10.2 ps          r19
+Flat setup at SS, func and bist    WNS >= 0     +10.8 ps          r17 (1)
+Flat hold at FF, shift             WNS >= 0     +5.3 ps           r17 (1)
 ================================== ============ ================= ======
+
+(1) On the layouts of r16f and r17d; flat timing was not run on r18g and
+r19d.
 
 Estimates
 ~~~~~~~~~

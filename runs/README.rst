@@ -21,6 +21,8 @@ r13  hjp_partition  routed       -18.3      -80       +3.6    0         0     bu
 r14  hjp_top        routed       +6.1       0         +6.5    0         0     grid from current
 r16  hjp_partition  routed       +7.6       0         +2.9    0         0     detours, ECO
 r17  hjp_top        routed       +2.9       0         +13.2   0         0     on r16f
+r18  hjp_partition  routed       +41.7      0         +10.0   0         0     row-end straps
+r19  hjp_top        routed       +9.6       0         +13.6   0         0     on r18g
 ==== ============== ============ ========== ========= ======= ========= ===== ===============
 
 Timing is at SS with ideal clocks and placement wire estimates, 21 ps of
@@ -41,3 +43,8 @@ the top's flow figures on that partition with the grid derived from the
 current. Run r16 gives the flow's figures of the partition's layout r16f,
 whose ECO stage routes detoured nets again and repairs the bank paths and
 input holds with flow-only margins, and r17 those of the top on it (r17c).
+Run r18 gives the flow's figures of the partition's layout r18g, with extra
+strap pairs at the row ends beside macros, clock leaves in the ECO stage's
+detour pass and the ECO's hold repair aimed 10 ps beyond zero, and r19 those
+of the top on it (r19d), whose input paths take a 20 ps setup margin in the
+routed repair.
