@@ -40,3 +40,10 @@ A later fresh clone, of commit 9221012 (the flow of r16f and r17d, with the
 partition's longer ECO stage and the top's detour pass), ran all 38 steps
 and passed them in 2,385 s (39.8 minutes) with an empty HOME, while the
 machine ran nothing else but flat timing sessions of three threads.
+
+A fresh clone of commit 2ed1d60 (the flow of r18g and r19d) ran all 38 steps
+and passed them in 4,224 s (70.4 minutes) with an empty HOME, while the
+machine also ran the partition's whole sign-off at eight jobs and the top's
+slack and electrical checks at four, so its time says little about CI
+alone. The run before it had stopped in the top's clock tree stage on a full
+disk; CI now checks for 12 GB of free space first.
