@@ -167,10 +167,15 @@ Their clock paths share ``clkbuf_5_22__f_core_clk``, a BUFx4 that drives
 43.4 fF at 77.5 ps (the flow's SS reading), and its three leaves
 (``clkbuf_leaf_153`` to ``155``) add 54 to 65 ps behind its slow edge;
 their registers arrive at 350 to 360 ps in the flow. The tree builder
-sized that buffer, and no later stage resizes clock buffers. Next: size the
-tree's buffers by load after the tree (or the ECO stage), before the
-routed repair, and hold the port registers' arrivals to the mean in the
-flow's own clock report.
+sized that buffer, and no later stage resizes clock buffers. A probe on
+r18g's final database at SS (the cell swapped in the timer only, wires and
+placement unchanged; no check) moved six of those registers' arrivals from
+350 to 360 ps to 323 to 332 ps with a BUFx8, 315 to 324 ps with a BUFx12 and
+307 to 316 ps with a BUFx16f, that is 44 ps earlier with the largest, which
+would put the worst of them some 10 ps from sign-off's mean. Next: size the
+tree's buffers by load after the tree (or in the ECO stage, with the cell
+legalized and its nets routed again), before the routed repair, and hold
+the port registers' arrivals to the mean in the flow's own clock report.
 
 r18g's own targets: utilization 62.87%, SLVT 7.54% by count, crossbar to
 SRAM +90.1 ps, read to compare +46.7 ps, chains of 1,458 to 1,459.
