@@ -231,15 +231,16 @@ passes in the sign-off's bench check at both levels.
        Port budgets); table-load data registers in the port strip; the top
        buffers far-reaching partition outputs at their pins. Detoured port
        nets routed again within a length bound at both levels, and input
-       paths held 15 ps (partition) and 12 ps (top) beyond the flow's hold,
-       since sign-off picks the budgets' reference register on its own
-       extraction.
+       paths held 15 ps (partition) and 12 ps (top) beyond the flow's hold
+       and 20 ps (top) beyond its setup, since sign-off picks the budgets'
+       reference register on its own extraction.
      - runs/r18: partition sign-off setup +45.8 ps, hold +3.5 ps (r18g);
        runs/r19: the top's slack and slew met on r19d (setup +0.7 ps, hold
        +10.2 ps), with clock gates that capture input paths in the input
-       margin; flat timing +10.8 ps setup and +5.3 ps hold in shift on
-       r16f and r17d (runs/r17), not run on r18g and r19d.
-     - closed
+       margin; flat timing on r18g and r19d +19.7 ps setup, and hold
+       -6.6 ps in shift and -0.4 ps in func on the top's own input paths
+       (runs/r19, pending), which the top meets alone.
+     - open
    * - C4
      - Scan enable slew, 595 ps on four pins, unrepaired under case
        analysis.

@@ -233,12 +233,14 @@ Partition setup at SS              WNS >= 0     +45.8 ps          r18
 Partition hold at FF               WNS >= 0     +3.5 ps           r18
 Top setup at SS                    WNS >= 0     +0.7 ps           r19
 Top hold at FF                     WNS >= 0     +10.2 ps          r19
-Flat setup at SS, func and bist    WNS >= 0     +10.8 ps          r17 (1)
-Flat hold at FF, shift             WNS >= 0     +5.3 ps           r17 (1)
+Flat setup at SS, func and bist    WNS >= 0     +19.7 ps          r19
+Flat hold at FF, shift             WNS >= 0     -6.6 ps (1)       r19
 ================================== ============ ================= ======
 
-(1) On the layouts of r16f and r17d; flat timing was not run on r18g and
-r19d.
+(1) On the top's own input paths (``tl_data`` into the load distributor's
+port registers), which the top meets alone by +10.2 ps: the flat run counts
+their least input delay from the register nearest the flat design's mean
+arrival. Hold in func misses by 0.4 ps on one such path (run r19).
 
 Estimates
 ~~~~~~~~~

@@ -62,3 +62,33 @@ The setup margin at sign-off is 0.7 ps on r19d. The flow-to-sign-off
 difference on input paths was 6 to 9 ps in r17 and r19; the 20 ps margin
 reaches about +10 ps in the flow on the load distributor's skid registers,
 so a layout that lands differently can still miss.
+
+Flat timing on r18g and r19d
+----------------------------
+
+Four of the flat run's sessions ran on these layouts (``make
+flat-flat-slow-func flat-flat-slow-bist flat-flat-fast-func
+flat-flat-fast-shift``, side by side; the partition-alone and top-alone
+sessions, the fast bist and slow shift sessions and the table were not
+run):
+
+======= ======= ======= =============================================== ==================
+Corner  Mode    Check   Flat, worst (class)                             Partition copies
+======= ======= ======= =============================================== ==================
+SS      func    setup   +19.7 ps                                        across edges +57.0
+SS      bist    setup   +19.7 ps                                        across edges +59.2
+FF      func    hold    -0.4 ps (top): ``rin_data[310]`` into its row   +10.0 ps
+                        input register, 2 ends, -0.5 ps in all
+FF      shift   hold    -6.6 ps (top): ``tl_data[41]`` into the load    +10.1 ps
+                        distributor's skid register, -46.9 ps in all
+======= ======= ======= =============================================== ==================
+
+The flat misses lie on the top's own input paths, which the top's sign-off
+meets alone (+10.2 ps of hold at FF). In the flat run those paths count
+their least input delay from the register nearest the mean clock arrival of
+the flat design, 389.7 ps at FF for ``tl_data[41]``, while the capture
+register sits at 466.8 ps: the six hold buffers of the path (83 ps) fall
+6.6 ps short of the 77 ps between them plus uncertainty and hold time. The
+paths inside the partitions' copies hold 10.0 ps or more in the flat run
+(+3.5 ps in the partition's own sign-off). This stands as a listed miss in
+``signoff/pending`` (flat-timing).
