@@ -347,3 +347,80 @@ proc shorten_nets {bounds report drc_report} {
     puts [format "Detours: %d nets routed again, %.1f um of wire before, %.1f um after" \
         [llength $nets] $total_before $total_after]
 }
+
+# Give the port registers of each leaf that arrive more than the aim (ps, slow corner)
+# before the port registers' mean a buffer of their own on the leaf, of the cell from the
+# list that brings them nearest the mean, and write what was done to the file. The given
+# command updates the wires after each insertion. Returns the new buffers.
+proc balance_port_registers {aim cells skip file {update {estimate_parasitics -placement}}} {
+    set clock [lindex [all_clocks] 0]
+    set clock_name [get_name $clock]
+    set block [ord::get_db_block]
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set times {}
+    foreach pin [port_register_clock_pins $clock $skip] {
+        set time [clock_latency_at $pin $clock_name slow]
+        if {$time ne ""} {
+            dict set times [get_full_name $pin] $time
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set groups {}
+    dict for {name time} $times {
+        if {$time < $mean - $aim} {
+            dict lappend groups [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+        }
+    }
+    set added {}
+    set out [open $file w]
+    puts $out [format "port registers %d, mean %.1f ps at slow; %d leaves with registers over %.1f ps early" \
+        [dict size $times] $mean [dict size $groups] $aim]
+    dict for {net names} $groups {
+        set x 0.0
+        set y 0.0
+        foreach name $names {
+            set pin [get_pins $name]
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            lassign [[$inst findITerm [get_name $pin]] getAvgXY] - px py
+            set x [expr {$x + double($px) / $unit / [llength $names]}]
+            set y [expr {$y + double($py) / $unit / [llength $names]}]
+        }
+        set before [expr {[tcl::mathop::+ {*}[lmap name $names {dict get $times $name}]] / [llength $names]}]
+        set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $names] \
+            -location [list $x $y] -buffer_name port_clock_buffer -net_name port_clock]
+        set odb_buffer [$block findInst [get_full_name $buffer]]
+        {*}$update
+        set best_cell ""
+        set best_gap 0
+        set trials {}
+        foreach cell $cells {
+            $odb_buffer swapMaster [[ord::get_db] findMaster $cell]
+            set gap [expr {[tcl::mathop::+ {*}[lmap name $names {clock_latency_at [get_pins $name] $clock_name slow}]] \
+                / [llength $names] - $mean}]
+            lappend trials [format "%s %+.1f" [regsub {_ASAP7_75t} $cell ""] $gap]
+            if {$best_cell eq "" || abs($gap) < abs($best_gap)} {
+                set best_cell $cell
+                set best_gap $gap
+            }
+        }
+        $odb_buffer swapMaster [[ord::get_db] findMaster $best_cell]
+        lappend added $odb_buffer
+        puts $out [format "%-32s %3d registers, %+6.1f ps from the mean, %s, then %+6.1f ps (%s)" $net [llength $names] \
+            [expr {$before - $mean}] $best_cell $best_gap [join $trials ", "]]
+    }
+    close $out
+    return $added
+}
+
+# The fill cells of the rows, each in every threshold flavour, since each flavour has its
+# own implant and a gap takes fill of its neighbours' flavour.
+proc row_fill_cells {} {
+    global kit
+    set cells {}
+    foreach cell $kit(fill_cells) {
+        foreach vt $kit(vts) {
+            lappend cells [regsub {_R$} $cell _$vt]
+        }
+    }
+    return $cells
+}

@@ -116,6 +116,15 @@ set cts(cluster_size) 64
 set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts(ndr) none
 set cts(wire_layer) M5
+# Longest wire between two cells of the tree, in um, or 0 for the tree builder's own
+# choice. At 60 um the tree of r20b took 14 levels and 75 ps more insertion (runs/r20).
+set cts(buffer_distance) 0
+# Port registers more than this (ps, slow corner, on the estimate) before their own mean
+# get a buffer of their own, from these cells; the ports of the scan and test controls,
+# which the functional modes hold or leave out, are not counted (0 turns it off).
+set cts(port_aim) 0
+set cts(port_cells) {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set cts(port_skip) {scan_* test_mode bist_en}
 set cts(macro_clock_pin) clk
 
 # repair after the tree
@@ -166,6 +175,10 @@ set route(detour_bound_allowance) 20
 # at TT, about 5% more at SS on the leaves of r16f)
 set route(clock_slew_aim) 50
 set route(eco_rounds) 4
+# port registers more than this (ps, slow corner) before their own mean on the extracted
+# routes get a buffer of their own in the ECO stage, from cts(port_cells) (0 turns it
+# off); sign-off read the port skew 6.7 ps wider than the flow on r18g (runs/r20)
+set route(port_aim) 15
 
 # final design
 set final(gds_empty_cells) {fakeram.*}

@@ -84,14 +84,7 @@ foreach scene [sta::scenes] {
 
 # fill the rows ahead of detailed routing
 # Decap cells placed after routing can break spacing to the wires, so the router sees them.
-# Each threshold flavour has its own implant, so a gap takes fill of its neighbours' flavour.
-set fill_cells {}
-foreach cell $kit(fill_cells) {
-    foreach vt $kit(vts) {
-        lappend fill_cells [regsub {_R$} $cell _$vt]
-    }
-}
-filler_placement $fill_cells
+filler_placement [row_fill_cells]
 connect_supplies
 check_placement -verbose
 

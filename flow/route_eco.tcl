@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/closing.tcl
+source $::env(CLOCK_REPORT)
 load_corners $::env(INPUT_DB) {slow fast}
 load_tree_constraints
 set reports $stage_dir/reports
@@ -147,6 +148,55 @@ if {[llength $detours]} {
     set report $reports/drc_detours.rpt
 } else {
     puts "Detours: none among [llength $candidates] nets"
+}
+
+# delay the early port registers of each leaf on the extracted routes
+# Sign-off holds the registers at ports within the port skew limit of their own mean. Most
+# of them sit in the port strip, whose branches the routes make later than the estimates
+# do, so the few port registers on the other leaves fall early: -41.8 ps at SS in the flow
+# on r20a, with the strip's leaves at +13 to +17 ps (runs/r20). The port registers of a
+# leaf that arrive more than route(port_aim) ps before their mean get a buffer of their
+# own on the leaf. Only the new buffers move: the rest stays locked while they are
+# legalized, the rows are filled again, and the leaf nets and the new nets are routed.
+if {[info exists route(port_aim)] && $route(port_aim) > 0} {
+    time_extracted $stage_dir/ports.spef
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    set port_buffers [balance_port_registers $route(port_aim) $cts(port_cells) $cts(port_skip) \
+        $reports/port_registers.rpt {}]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    filler_placement [row_fill_cells]
+    connect_supplies
+    set port_nets {}
+    foreach buffer $port_buffers {
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set port_nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $port_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc_ports.rpt -bottom_routing_layer $routing(min_layer) \
+        -top_routing_layer $routing(max_layer) -verbose 1
+    set report $reports/drc_ports.rpt
+    puts "Route ECO: [llength $port_buffers] port register buffers, [dict size $port_nets] nets routed again"
 }
 
 # hold the input ports' paths 15 ps beyond the flow's own reading of hold
