@@ -290,6 +290,99 @@ if {[llength $input_clock_pins]} {
     unset_clock_uncertainty -setup $input_clock_pins
 }
 set repair_seconds [expr {[clock seconds] - $start}]
+
+# Read each endpoint's worst slack from a report of the form end.
+proc report_end_slacks {file} {
+    set slacks {}
+    set in [open $file]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> name slack]} {
+            if {![dict exists $slacks $name] || [dict get $slacks $name] > $slack} {
+                dict set slacks $name $slack
+            }
+        }
+    }
+    close $in
+    return $slacks
+}
+
+# Extract the design's wires as sign-off does, with OpenROAD, and time them.
+# OpenROAD can't read this tool's database, so the design goes over as DEF.
+proc time_signoff_rc {name} {
+    global stage_dir
+    write_def $stage_dir/$name.def
+    set ::env(DEF) $stage_dir/$name.def
+    set ::env(SPEF) $stage_dir/${name}_rc.spef
+    set ::env(EXTRA_LEFS) $::env(PART_LEF)
+    exec openroad -exit -no_splash -threads 1 $::env(FLOW_DIR)/extract_rc.tcl > $stage_dir/${name}_rc.log 2>@1
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $stage_dir/${name}_rc.spef
+    }
+}
+
+# size up the paths that miss setup on sign-off's extraction
+# The routed repair reads the flow's own extraction, which agrees with OpenROAD's within
+# 2 ps on nine endpoints in ten but can read a net far lighter: on r21a it took the
+# second buffer behind bist_start from BUFx6f to BUFx2, and sign-off then read the path
+# into u_bist_ctrl.start_q at -8.7 ps where the flow read +13.7 ps (runs/r21). Endpoints
+# under the margin on OpenROAD's wires have the cells of their paths sized, with every
+# other cell locked, and the nets of the sized cells are routed again.
+set start [clock seconds]
+time_signoff_rc repaired
+report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $route(signoff_setup_margin) -format end > $reports/signoff_rc_setup.rpt
+set signoff_misses [report_end_slacks $reports/signoff_rc_setup.rpt]
+set block [ord::get_db_block]
+set sized {}
+if {[dict size $signoff_misses]} {
+    remove_fillers
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route(signoff_setup_margin) -sequence size -skip_size_down
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend sized $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+    filler_placement $fill_cells
+    connect_supplies
+    set nets {}
+    foreach inst $sized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    file delete $reports/drc.rpt
+    detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $routing(min_layer) \
+        -top_routing_layer $routing(max_layer) -verbose 1
+    time_signoff_rc mended
+    report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $route(signoff_setup_margin) -format end > $reports/signoff_rc_setup_mended.rpt
+}
+set mend_seconds [expr {[clock seconds] - $start}]
+puts "Route: [dict size $signoff_misses] endpoints under $route(signoff_setup_margin) ps on sign-off's extraction, [llength $sized] cells sized"
 set markers [router_markers $reports/drc.rpt]
 
 # check antennas, unrouted nets and wiring
@@ -301,7 +394,7 @@ set wiring "not checked"
 run_hook check_wiring
 report_wire_length -summary > $reports/wire_length.rpt
 set out [open $reports/route.rpt w]
-puts $out "global route $global_seconds s, detailed route $detailed_seconds s, detours [llength $detours] nets in $detour_seconds s, routed repair $repair_seconds s"
+puts $out "global route $global_seconds s, detailed route $detailed_seconds s, detours [llength $detours] nets in $detour_seconds s, routed repair $repair_seconds s, sign-off extraction mend of [llength $sized] cells $mend_seconds s"
 puts $out "congestion report after repair: $overflow_tracks tracks over on $overflow_edges gcell edges"
 puts $out "router markers $markers after $calls calls, antenna faults $antennas, unrouted nets $unrouted, wiring faults $wiring"
 close $out

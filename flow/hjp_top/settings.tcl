@@ -213,6 +213,10 @@ set route(routed_repair_rounds) 3
 set route(routed_setup_margin) 10
 set route(routed_hold_margin) 12
 
+# Setup slack (ps) that each endpoint keeps on sign-off's extraction after the routed
+# repair; paths under it have their cells sized up.
+set route(signoff_setup_margin) 5
+
 # Detoured nets behind slew misses, on paths under the slack (ps), or at the ports and the
 # partitions' pins, are routed again within a bound on their length before the routed
 # repair, as in the partition's ECO stage.

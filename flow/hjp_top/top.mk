@@ -137,7 +137,7 @@ cts-hjp_top: place-hjp_top
 
 route-hjp_top: cts-hjp_top
 	@$(TOP_STAGE) $(TOP_BUILD)/route \
-	    --in $(TOP_BUILD)/cts/cts.odb $(TOP_CLOSING) $(TOP_FLOW)/route.tcl \
+	    --in $(TOP_BUILD)/cts/cts.odb $(TOP_CLOSING) $(TOP_FLOW)/route.tcl flow/extract_rc.tcl \
 	    --out $(TOP_BUILD)/route/routed.odb $(TOP_BUILD)/route/routed.def \
 	    -- $(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/route INPUT_DB=$(TOP_BUILD)/cts/cts.odb \
 	       $(TOP_LAYOUT) $(TOP_FLOW)/route.tcl
