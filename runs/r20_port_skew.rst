@@ -125,3 +125,40 @@ Router markers                  0            0            0
 
 The r18g row's port skew is the clock report run on r18g's final database
 after the fact; its other figures are the flow's reports of r18g.
+
+Sign-off
+--------
+
+The partition's whole sign-off ran on r20h with ``--record`` (``signoff run
+signoff/hjp_partition.toml --record -j 8``, 42 minutes, alone but for the
+top's layout and its ``slack`` and ``electrical`` checks). Its verdict is
+SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults
+and record do not apply to the partition::
+
+    PASS  clocks       15 of 15 items passed
+          port_skew/func/SS/core_clk: 0.029264 ns (at most 0.0357),
+          u_row_p0.q[39]$_DFF_P_/CLK at 0.3191, mean 0.2899; 0 of 3610 port registers over
+    PASS  slack        54 of 54 items passed
+    PASS  ir           drop/VDD 0.60771 % (at most 1), drop/VSS 0.58071 %
+    SIGNOFF PASS hjp_partition: 28 passed
+
+=============================== ============ ============
+Figure (sign-off)               r18g         r20h
+=============================== ============ ============
+Port skew at SS                 53.3 ps      29.3 ps
+Port skew at TT                 34.9 ps      27.9 ps
+Port skew at FF                 25.6 ps      27.6 ps
+Setup at SS                     +45.8 ps     +20.1 ps
+Hold at FF                      +3.5 ps      +5.6 ps
+Clock slew at TT                37.6 ps      50.5 ps
+Static drop, VDD and VSS        0.61, 0.63%  0.61, 0.58%
+Power                           201.8 mW     202.5 mW
+Verdict                         FAIL         PASS
+=============================== ============ ============
+
+The flow's clock report put the widest port register 19.1 ps before the
+mean at SS; sign-off found ``u_row_p0.q[39]`` 29.3 ps after it, so it read
+the late side at least 10 ps wider than the flow did. The own target checks pass but for
+utilization, at 63.08% against 62% within 1 point (pending): the route stage
+took 12,684 hold cells, against 10,612 on r18g, since the global routes read
+hold at FF at -79.0 ps before repair (-26.4 ps on r18g).
