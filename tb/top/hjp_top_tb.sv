@@ -948,6 +948,12 @@ module hjp_top_tb;
   bit      rise_on_apb_edge = 1'b0;
   int      first_access_skipped = 0;
 
+  // last rising edge of core_clk, to place a request against it
+  realtime core_edge_time = 0.0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
   always @(posedge core_rst_n) begin
     apb_edges_after_core = 0;
     core_rise_time   = $realtime;
@@ -2224,10 +2230,11 @@ module hjp_top_tb;
     stimulus.rebuild_pools();
   endtask
 
-  // r1: 1,000 all-miss beats, then matching traffic, then 50% with credits held
+  // r1: 1,000 all-miss beats, then matching traffic, then 50% with credits
+  // held, then two stalls longer than the head's age range
   task automatic run_r1();
     longint credits_before;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 50000;
     sink_grant = 48;
     u_sink.delay_min = 1;
     u_sink.delay_max = 8;
@@ -2255,6 +2262,82 @@ module hjp_top_tb;
     drain("50% traffic");
     check_idle("r1");
     probe_rout_credits("r1");
+
+    // stalls of the rows-out link with AGE_LIMIT at its largest in partition 1
+    cfg_write(1, AGE_LIMIT_OFFSET, 32'd4095);
+    long_stall(0);
+    long_stall(1);
+    cfg_write(1, AGE_LIMIT_OFFSET, 32'd256);
+    check_idle("long stall");
+  endtask
+
+  // A beat parked in partition 1 through a stall of the rows-out link of more
+  // than 8,192 cycles. The backlog takes the rows-out credits and fills the
+  // pools of partitions 2 and 3, so that only its last beat is parked in
+  // partition 1. Beats that drop there arrive every other cycle across the
+  // end of the stall. The parked beat goes ahead of them only by its
+  // saturated age, and only while they arrive in its issue slots, so the
+  // credits return at either phase of the arrivals (shift 0 and 1).
+  task automatic long_stall(input int shift);
+    localparam int STALL_CYCLES = 8192 + 300;
+    localparam int STREAM_LEAD  = 20;
+    localparam int STREAM_TAIL  = 2600;
+    row_t        rows [4];
+    int          drop_at [4];
+    int          share [4][4];
+    int          backlog;
+    logic [31:0] parked;
+    longint      parked_sent;
+    longint      returned;
+    longint      limit;
+    longint      left;
+    for (int r = 0; r < 4; r++)
+      for (int p = 0; p < 4; p++)
+        share[p][r] = -1;
+
+    // fill the link, the downstream pools and P1 of partition 1
+    backlog = int'(u_sink.outstanding()) + 2 * LINK_CREDITS + 2;
+    u_sink.withhold = 1'b1;
+    u_source.spacing = 2;
+    drop_at = '{-1, -1, -1, -1};
+    for (int b = 0; b < backlog; b++) begin
+      stimulus.latency_rows(drop_at, share, rows);
+      u_source.push(stimulus.make_beat(rows, 4'b1111, 1'b0), 4'b1111);
+    end
+    parked = rows[0][31:0];
+    while (u_source.queued() != 0)
+      @(posedge core_clk);
+    parked_sent = scoreboard.sent_cycle(parked);
+    note($sformatf("long stall %0d: %0d beats sent with rows-out credits withheld, the last one parks in partition 1",
+                   shift, backlog));
+
+    // stream beats that drop in partition 1 across the end of the stall
+    while (now() < parked_sent + STALL_CYCLES - STREAM_LEAD)
+      @(posedge core_clk);
+    drop_at = '{1, 1, 1, 1};
+    for (int b = 0; b < (STREAM_LEAD + STREAM_TAIL) / 2; b++) begin
+      stimulus.latency_rows(drop_at, share, rows);
+      u_source.push(stimulus.make_beat(rows, 4'b1111, 1'b0), 4'b1111);
+    end
+    repeat (STREAM_LEAD + shift) @(posedge core_clk);
+    @(negedge core_clk);
+    u_sink.withhold = 1'b0;
+    returned = now() + 1;
+    note($sformatf("long stall %0d: rows-out credits return %0d cycles after the parked beat was sent",
+                   shift, returned - parked_sent));
+
+    // Having waited past AGE_LIMIT, the parked beat leaves partition 1 within
+    // 448 cycles of the return, and each later partition within its
+    // AGE_LIMIT + 448.
+    limit = PARK_MARGIN + shadow_age[2] + shadow_age[3] + 2 * PARK_MARGIN + LATENCY_GOAL;
+    drain($sformatf("long stall %0d", shift));
+    u_source.spacing = 1;
+    left = scoreboard.out_cycle(parked);
+    if (left < 0 || left - returned > limit)
+      error($sformatf("long stall %0d: the beat parked through the stall left %0d cycles after the credits returned, limit %0d",
+                      shift, left - returned, limit));
+    else
+      note($sformatf("long stall %0d: the parked beat left %0d cycles after the credits returned", shift, left - returned));
   endtask
 
   // rout_link: credits only after rout_link_up, pulses before ignored, 32 and 64
@@ -2788,12 +2871,96 @@ module hjp_top_tb;
       reg_check(part_addr(q, FLUSH_OFFSET), shadow_of(q, FLUSH_OFFSET), "slow core: FLUSH_CYCLES after the APB reset");
     end
     note("slow core: APB reset swept over a write");
+    slow_core_hold();
     for (int p = 0; p < 4; p++)
       stimulus.set_cfg(p, int'(shadow_key[p]), int'(shadow_slot[p]), shadow_mult[p]);
 
     @(negedge core_clk);
     u_core_clock.period_ns = fast_ns;
     note($sformatf("core clock back at %0.3f ns", fast_ns));
+  endtask
+
+  // Bridge with the core clock at 8.4 ns. An APB reset early in a write cuts
+  // its request to one apb_pclk period, and the write in the first cycle
+  // after the reset is loaded into the held registers one core cycle after
+  // the core captured the cut one. Each request rises 6.6 to 7.4 ns before
+  // a core edge, so that the core's acknowledge of the cut write falls
+  // between two apb_pclk edges. Below about 6 ns the bridge falls a response
+  // behind. The phases of the two clocks fall on a 0.4 ns grid, so the
+  // window always holds one.
+  task automatic slow_core_hold();
+    localparam real HOLD_CORE_NS = 8.4;
+    localparam real HOLD_LEAD_NS = 7.0;
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    real lead_ns;
+    real gap_ns;
+    real last_ns;
+    int  searched;
+    last_ns = u_core_clock.period_ns;
+    @(negedge core_clk);
+    u_core_clock.period_ns = HOLD_CORE_NS;
+    repeat (4) @(posedge core_clk);
+    note($sformatf("core clock at %0.3f ns, write requests %0.1f to %0.1f ns before a core edge",
+                   HOLD_CORE_NS, HOLD_LEAD_NS - 0.4, HOLD_LEAD_NS + 0.4));
+
+    for (int p = 0; p < 4; p++) begin
+      int q;
+      logic [31:0] old_value;
+      logic [31:0] value;
+      logic [31:0] other;
+      q = (p + 1) % 4;
+      old_value = shadow_of(p, HASH_MULT_OFFSET);
+      value = ~old_value | 32'd1;
+      other = ~shadow_of(q, FLUSH_OFFSET) & 32'hFF;
+
+      // find an apb_pclk cycle whose rising edge leads a core edge by 6.6 to 7.4 ns
+      searched = 0;
+      do begin
+        @(negedge apb_pclk);
+        gap_ns = $realtime + u_apb_clock.period_ns / 2.0 - core_edge_time;
+        lead_ns = HOLD_CORE_NS - (gap_ns - HOLD_CORE_NS * $floor(gap_ns / HOLD_CORE_NS));
+        searched++;
+      end while ((lead_ns < HOLD_LEAD_NS - 0.4 || lead_ns > HOLD_LEAD_NS + 0.4) && searched < 100);
+      if (lead_ns < HOLD_LEAD_NS - 0.4 || lead_ns > HOLD_LEAD_NS + 0.4) begin
+        error("bench: slow core hold: no apb_pclk edge at the wanted phase");
+        break;
+      end
+
+      note($sformatf("slow core hold %0d: write request %0.3f ns before a core edge", p, lead_ns));
+
+      // cut the write with an APB reset 2 ns after its request rises
+      fork
+        apb_transfer(1'b1, part_addr(p, HASH_MULT_OFFSET), value, 4'hF, rdata, slverr, completed, 1'b1);
+        begin
+          wait (apb_started);
+          @(posedge apb_pclk);
+          #2.0;
+          apb_presetn = 1'b0;
+          repeat (APB_RESET_EDGES) @(posedge apb_pclk);
+          @(negedge apb_pclk);
+          apb_presetn = 1'b1;
+        end
+      join
+      apb_transfer(1'b1, part_addr(q, FLUSH_OFFSET), other, 4'hF, rdata, slverr, completed, 1'b1);
+      if (!completed || slverr)
+        error($sformatf("slow core hold %0d: write in the first cycle after the APB reset: completed %b pslverr %b",
+                        p, completed, slverr));
+      shadow_write(q, FLUSH_OFFSET, other, 4'hF);
+
+      // the cut write lands whole or not at all, and the next one where it was sent
+      reg_read(part_addr(p, HASH_MULT_OFFSET), rdata);
+      if (rdata !== old_value && rdata !== value)
+        error($sformatf("slow core hold %0d: HASH_MULT %08h is neither old %08h nor new %08h",
+                        p, rdata, old_value, value));
+      shadow_write(p, HASH_MULT_OFFSET, rdata, 4'hF);
+      reg_check(part_addr(q, FLUSH_OFFSET), shadow_of(q, FLUSH_OFFSET), "slow core hold: FLUSH_CYCLES after the APB reset");
+    end
+    note("slow core hold: writes cut by an APB reset checked");
+
+    @(negedge core_clk);
+    u_core_clock.period_ns = last_ns;
   endtask
 
   // Each reset at its minimum length: alone and together, in mid-traffic,
