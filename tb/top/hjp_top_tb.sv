@@ -2800,9 +2800,6 @@ module hjp_top_tb;
   // At 6.3 ns and slower an APB reset during a write can leave the bridge a
   // response behind (+slow_core_ns=N sets the period).
   task automatic slow_core_bridge();
-    logic [31:0] rdata;
-    bit slverr;
-    bit completed;
     real fast_ns;
     real slow_ns;
     fast_ns = u_core_clock.period_ns;
@@ -2835,41 +2832,9 @@ module hjp_top_tb;
     // An APB reset at every half nanosecond of a write's first 60 ns, then a
     // write to another register in the first APB cycle after it. Each write
     // lands whole or not at all.
-    for (int offset = 0; offset < 120; offset++) begin
-      int p;
-      int q;
-      logic [31:0] old_value;
-      logic [31:0] value;
-      logic [31:0] other;
-      p = offset % 4;
-      q = (p + 2) % 4;
-      old_value = shadow_of(p, HASH_MULT_OFFSET);
-      value = ~old_value | 32'd1;
-      other = ~shadow_of(q, FLUSH_OFFSET) & 32'hFF;
-      fork
-        apb_transfer(1'b1, part_addr(p, HASH_MULT_OFFSET), value, 4'hF, rdata, slverr, completed);
-        begin
-          wait (apb_started);
-          @(posedge apb_pclk);
-          #(0.5 * offset);
-          apb_presetn = 1'b0;
-          repeat (APB_RESET_EDGES) @(posedge apb_pclk);
-          @(negedge apb_pclk);
-          apb_presetn = 1'b1;
-        end
-      join
-      apb_transfer(1'b1, part_addr(q, FLUSH_OFFSET), other, 4'hF, rdata, slverr, completed, 1'b1);
-      if (!completed || slverr)
-        error($sformatf("slow core sweep %0d: write in the first cycle after the APB reset: completed %b pslverr %b",
-                        offset, completed, slverr));
-      shadow_write(q, FLUSH_OFFSET, other, 4'hF);
-      reg_read(part_addr(p, HASH_MULT_OFFSET), rdata);
-      if (rdata !== old_value && rdata !== value)
-        error($sformatf("slow core sweep %0d: HASH_MULT %08h is neither old %08h nor new %08h",
-                        offset, rdata, old_value, value));
-      shadow_write(p, HASH_MULT_OFFSET, rdata, 4'hF);
-      reg_check(part_addr(q, FLUSH_OFFSET), shadow_of(q, FLUSH_OFFSET), "slow core: FLUSH_CYCLES after the APB reset");
-    end
+    for (int offset = 0; offset < 120; offset++)
+      cut_write_then_write(offset % 4, (offset % 4 + 2) % 4, 0.5 * offset, 1'b0,
+                           $sformatf("slow core sweep %0d", offset));
     note("slow core: APB reset swept over a write");
     slow_core_hold();
     for (int p = 0; p < 4; p++)
@@ -2878,6 +2843,45 @@ module hjp_top_tb;
     @(negedge core_clk);
     u_core_clock.period_ns = fast_ns;
     note($sformatf("core clock back at %0.3f ns", fast_ns));
+  endtask
+
+  // Write HASH_MULT of partition p, cut it with an APB reset reset_ns after
+  // the first apb_pclk edge of its request, then write FLUSH_CYCLES of
+  // partition q in the first APB cycle after the reset. The cut write must
+  // land whole or not at all, and the next one where it was sent.
+  task automatic cut_write_then_write(input int p, input int q, input real reset_ns, input bit at_once,
+                                      input string label);
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] other;
+    old_value = shadow_of(p, HASH_MULT_OFFSET);
+    value = ~old_value | 32'd1;
+    other = ~shadow_of(q, FLUSH_OFFSET) & 32'hFF;
+    fork
+      apb_transfer(1'b1, part_addr(p, HASH_MULT_OFFSET), value, 4'hF, rdata, slverr, completed, at_once);
+      begin
+        wait (apb_started);
+        @(posedge apb_pclk);
+        #(reset_ns);
+        apb_presetn = 1'b0;
+        repeat (APB_RESET_EDGES) @(posedge apb_pclk);
+        @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+      end
+    join
+    apb_transfer(1'b1, part_addr(q, FLUSH_OFFSET), other, 4'hF, rdata, slverr, completed, 1'b1);
+    if (!completed || slverr)
+      error($sformatf("%s: write in the first cycle after the APB reset: completed %b pslverr %b",
+                      label, completed, slverr));
+    shadow_write(q, FLUSH_OFFSET, other, 4'hF);
+    reg_read(part_addr(p, HASH_MULT_OFFSET), rdata);
+    if (rdata !== old_value && rdata !== value)
+      error($sformatf("%s: HASH_MULT %08h is neither old %08h nor new %08h", label, rdata, old_value, value));
+    shadow_write(p, HASH_MULT_OFFSET, rdata, 4'hF);
+    reg_check(part_addr(q, FLUSH_OFFSET), shadow_of(q, FLUSH_OFFSET), {label, ": FLUSH_CYCLES after the APB reset"});
   endtask
 
   // Bridge with the core clock at 8.4 ns. An APB reset early in a write cuts
@@ -2891,9 +2895,6 @@ module hjp_top_tb;
   task automatic slow_core_hold();
     localparam real HOLD_CORE_NS = 8.4;
     localparam real HOLD_LEAD_NS = 7.0;
-    logic [31:0] rdata;
-    bit slverr;
-    bit completed;
     real lead_ns;
     real gap_ns;
     real last_ns;
@@ -2907,13 +2908,7 @@ module hjp_top_tb;
 
     for (int p = 0; p < 4; p++) begin
       int q;
-      logic [31:0] old_value;
-      logic [31:0] value;
-      logic [31:0] other;
       q = (p + 1) % 4;
-      old_value = shadow_of(p, HASH_MULT_OFFSET);
-      value = ~old_value | 32'd1;
-      other = ~shadow_of(q, FLUSH_OFFSET) & 32'hFF;
 
       // find an apb_pclk cycle whose rising edge leads a core edge by 6.6 to 7.4 ns
       searched = 0;
@@ -2931,31 +2926,7 @@ module hjp_top_tb;
       note($sformatf("slow core hold %0d: write request %0.3f ns before a core edge", p, lead_ns));
 
       // cut the write with an APB reset 2 ns after its request rises
-      fork
-        apb_transfer(1'b1, part_addr(p, HASH_MULT_OFFSET), value, 4'hF, rdata, slverr, completed, 1'b1);
-        begin
-          wait (apb_started);
-          @(posedge apb_pclk);
-          #2.0;
-          apb_presetn = 1'b0;
-          repeat (APB_RESET_EDGES) @(posedge apb_pclk);
-          @(negedge apb_pclk);
-          apb_presetn = 1'b1;
-        end
-      join
-      apb_transfer(1'b1, part_addr(q, FLUSH_OFFSET), other, 4'hF, rdata, slverr, completed, 1'b1);
-      if (!completed || slverr)
-        error($sformatf("slow core hold %0d: write in the first cycle after the APB reset: completed %b pslverr %b",
-                        p, completed, slverr));
-      shadow_write(q, FLUSH_OFFSET, other, 4'hF);
-
-      // the cut write lands whole or not at all, and the next one where it was sent
-      reg_read(part_addr(p, HASH_MULT_OFFSET), rdata);
-      if (rdata !== old_value && rdata !== value)
-        error($sformatf("slow core hold %0d: HASH_MULT %08h is neither old %08h nor new %08h",
-                        p, rdata, old_value, value));
-      shadow_write(p, HASH_MULT_OFFSET, rdata, 4'hF);
-      reg_check(part_addr(q, FLUSH_OFFSET), shadow_of(q, FLUSH_OFFSET), "slow core hold: FLUSH_CYCLES after the APB reset");
+      cut_write_then_write(p, q, 2.0, 1'b1, $sformatf("slow core hold %0d", p));
     end
     note("slow core hold: writes cut by an APB reset checked");
 
