@@ -175,10 +175,10 @@ passes in the sign-off's bench check at both levels.
        That power must be the partition's full power, 47 mW of macros
        (16 x 2.0 + 6 x 2.5) plus its cells.
      - The top's IR run with each partition's power: 1.85% and 1.96% on the
-       grid of runs/r14 with the r10 partition's 202 mW each. The partition
-       of r13 reads 1.05% and 1.00% on its own; the top has not been judged
-       with it yet.
-     - open
+       grid of runs/r14 with the r10 partition's 202 mW each; runs/r21:
+       1.33% on VDD and 1.31% on VSS on r21c, with the recorded 202.5 mW of
+       the r20h partition in each copy (857.6 mW for the subsystem).
+     - closed
    * - R15
      - Without a stated rows-out credit count, an aggregation unit that
        grants too few credits stalls partition 3 and lowers the throughput.
@@ -217,11 +217,15 @@ passes in the sign-off's bench check at both levels.
      - The partition's clock tree spreads from about 30 ps at the tree to
        85 ps routed, which drives hold padding and port skew.
      - medium
-     - A clock structure by region (trunk to the port strip, the pool and
-       the bank rows, balanced gated branches). Not built.
-     - runs/r13 (spread measured); runs/r18: port skew at SS 53.3 ps
-       against 35.7 on r18g, behind one BUFx4 of the tree that drives
-       43.4 fF (pending); no run of the fix.
+     - The port registers balanced among themselves: the drivers of nets
+       that take a macro clock buffer sized at the tree stage, and early
+       port registers given a leaf buffer of their own in the ECO stage on
+       the extracted routes. The clock structure by region (trunk to the
+       port strip, the pool and the bank rows) is not built.
+     - runs/r13 (spread measured); runs/r18: port skew at SS 53.3 ps on
+       r18g; runs/r20: 29.3 ps at SS against 35.7 at sign-off on r20h
+       (PASS), with the register spread at 71.6 ps routed and 12,684 hold
+       cells in the route stage, which put utilization at 63.08% (pending).
      - open
    * - C3
      - Port paths: the partition's budgets disagreed with the top's
@@ -233,13 +237,17 @@ passes in the sign-off's bench check at both levels.
        nets routed again within a length bound at both levels, and input
        paths held 15 ps (partition) and 12 ps (top) beyond the flow's hold
        and 20 ps (top) beyond its setup, since sign-off picks the budgets'
-       reference register on its own extraction.
+       reference register on its own extraction. The top's routing stage
+       checks the routed repair on OpenROAD's extraction, as sign-off
+       extracts, and sizes up paths under 5 ps there.
      - runs/r18: partition sign-off setup +45.8 ps, hold +3.5 ps (r18g);
        runs/r19: the top's slack and slew met on r19d (setup +0.7 ps, hold
-       +10.2 ps), with clock gates that capture input paths in the input
-       margin; flat timing on r18g and r19d +19.7 ps setup, and hold
-       -6.6 ps in shift and -0.4 ps in func on the top's own input paths
-       (runs/r19, pending), which the top meets alone.
+       +10.2 ps); runs/r20 and r21: partition sign-off setup +20.1 ps, hold
+       +5.6 ps (r20h), top +3.6 ps and +13.4 ps (r21c); flat timing on
+       r20h and r21c meets setup (+5.2 ps) and hold (+1.5 ps in shift) on
+       the flow's extraction, but misses hold in shift by 1.8 ps on
+       sign-off's (``tl_data[40]`` into the load distributor's skid
+       register, pending), which the top meets alone.
      - open
    * - C4
      - Scan enable slew, 595 ps on four pins, unrepaired under case
@@ -271,14 +279,17 @@ passes in the sign-off's bench check at both levels.
        partition 1.05% and 1.00% with M5 at 5.4 um; M5 at 2.7 um (derived
        for 0.67%) built in r16a crowded the port strip past what the router
        clears and was stopped; runs/r18: strap pairs at the row ends beside
-       macros, partition 0.61% and 0.63% at sign-off (r18g). The top's drop
-       is not measured on r19d.
-     - open
+       macros, partition 0.61% and 0.63% at sign-off (r18g); runs/r20 and
+       r21: partition 0.61% and 0.58% (r20h), top 1.33% and 1.31% (r21c),
+       1.93% in all against 3%.
+     - closed
    * - C7
      - The top read a stale partition record.
      - medium
      - The partition's whole run with ``--record``, alone, before the
        top's.
      - runs/r16 (the partition's whole run on r16f), runs/r18 (on r18g,
-       FAIL on port skew); the top's whole run on r19d is not run.
-     - open
+       FAIL on port skew); runs/r20 (on r20h, SIGNOFF PASS, recorded), and
+       the top's whole run on r21c read that record (runs/r21, levels
+       PASS, SIGNOFF PASS).
+     - closed

@@ -101,3 +101,33 @@ Its setup margin at sign-off is 3.6 ps, on the same path.
 The partition was not checked this way: its routed repair and ECO stage
 still read the router's extraction alone, and its sign-off met setup by
 20.1 ps and hold by 5.6 ps on r20h (runs/r20).
+
+Flat timing on r20h and r21c
+----------------------------
+
+All eighteen sessions of ``make flat-timing`` ran on r20h and r21c, on the
+flow's extraction of both levels (57 minutes, beside the top's whole run).
+Three flat sessions ran again on sign-off's own SPEF files of both levels
+(``make flat-flat-fast-shift flat-flat-fast-func flat-flat-slow-func
+FLAT_DIR=build/flat_signoff_rc`` with ``FLAT_TOP_SPEF_*`` and
+``FLAT_PART_SPEF_*`` set to ``build/signoff/LEVEL/parasitics/*.spef``):
+
+======= ======= ======= =================== ============== ==============
+Corner  Mode    Check   Flow's extraction   Sign-off's     Top alone,
+                        (flat)              (flat)         partition alone
+======= ======= ======= =================== ============== ==============
+SS      func    setup   +5.2 ps             +8.4 ps        +6.4, +11.6
+SS      bist    setup   +5.2 ps             not run        +6.4, +11.6
+SS      func    hold    +25.4 ps            +25.3 ps       +32.7, +25.4
+FF      func    hold    +10.0 ps            +5.6 ps        +14.2, +10.0
+FF      shift   hold    +1.5 ps             -1.8 ps        +14.2, +1.4
+FF      bist    hold    +10.0 ps            not run        +14.2, +10.0
+======= ======= ======= =================== ============== ==============
+
+The miss is ``tl_data[40]`` into ``u_load_dist.u_port.skid_data[40]``, one
+of the top's own input paths, at FF in shift, where the flat run counts the
+least input delay from the register nearest the flat design's mean clock
+arrival, which the partitions' registers pull about 77 ps earlier than the
+top's own (runs/r19). The top meets the path alone, and the partitions'
+copies meet every path flat. It stays in the pending list; the flow's own
+flat check, which reads the flow's extraction, passes.
