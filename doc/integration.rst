@@ -35,13 +35,11 @@ Ports of ``hjp_top``               Connect to
 ``VDD``, ``VSS``                   The chip grid, from M9 up
 ================================== ============================================
 
-The design is not signed off. The figures below come from the runs named
+Both levels are signed off. The figures below come from the runs named
 beside them (recorded in ``runs/``) and from ``runs/signoff.csv``, which
-holds the last whole sign-off of each level: run r18 (layout r18g) for
-``hjp_partition``, which fails only the port skew at SS (53.3 ps against
-35.7), and run r12 for ``hjp_top``. The top's layout r19d, which the
-hand-off carries, has had only the sign-off's slack and electrical checks
-(run r19).
+holds the last whole sign-off of each level: run r20 (layout r20h) for
+``hjp_partition`` and run r21 (layout r21c) for ``hjp_top``, both SIGNOFF
+PASS. The hand-off carries these layouts.
 
 Clocks
 ------
@@ -168,7 +166,7 @@ tester's pins to the west.
 The keep-out at x 315.144 to 360.144 and y 0 to 60, on the south edge across
 the end of the spine, is reserved for the chip's thermal and process
 monitor at the engine's hot spot. The subsystem puts no cells and no routing
-on M1 to M7 there (checked on the final layout of run r19), and its
+on M1 to M7 there (checked on the final layout of run r21), and its
 abstract has no obstruction there on those layers. Reach the monitor from
 the south edge. The subsystem's M8 and M9 grid passes over it.
 
@@ -184,17 +182,16 @@ its power pins on M6, joined by the top's M7 straps.
 =================================== ============ ==============================
 Level                               Power        Source
 =================================== ============ ==============================
-``hjp_partition``, one copy         201.8 mW     Sign-off power check, run r18
-``hjp_top``, four partitions        857.3 mW     Sign-off power check, run r12
+``hjp_partition``, one copy         202.5 mW     Sign-off power check, run r20
+``hjp_top``, four partitions        857.6 mW     Sign-off power check, run r21
 included
 SRAMs of one partition              47 mW        16 x 2.0 + 6 x 2.5 mW
 =================================== ============ ==============================
 
 The static IR drop budget is 3% per rail at the typical corner, 1% inside a
 partition and 2% at the top, and the chip's own drop comes on top of it.
-The partition reads 0.61% on ``VDD`` and 0.63% on ``VSS`` (run r18), and
-the top read 1.54% on ``VDD`` and 1.50% on ``VSS`` on its layout r17c (run
-r17), 2.17% in all; the top's drop was not measured on r19d.
+The partition reads 0.61% on ``VDD`` and 0.58% on ``VSS`` (run r20), and
+the top 1.33% on ``VDD`` and 1.31% on ``VSS`` (run r21), 1.93% in all.
 
 Scan and BIST
 -------------
@@ -229,18 +226,19 @@ Timing
 ================================== ============ ================= ======
 Figure                             Limit        Measured          Run
 ================================== ============ ================= ======
-Partition setup at SS              WNS >= 0     +45.8 ps          r18
-Partition hold at FF               WNS >= 0     +3.5 ps           r18
-Top setup at SS                    WNS >= 0     +0.7 ps           r19
-Top hold at FF                     WNS >= 0     +10.2 ps          r19
-Flat setup at SS, func and bist    WNS >= 0     +19.7 ps          r19
-Flat hold at FF, shift             WNS >= 0     -6.6 ps (1)       r19
+Partition setup at SS              WNS >= 0     +20.1 ps          r20
+Partition hold at FF               WNS >= 0     +5.6 ps           r20
+Top setup at SS                    WNS >= 0     +3.6 ps           r21
+Top hold at FF                     WNS >= 0     +13.4 ps          r21
+Flat setup at SS, func             WNS >= 0     +8.4 ps (1)       r21
+Flat hold at FF, shift             WNS >= 0     -1.8 ps (1)       r21
 ================================== ============ ================= ======
 
-(1) On the top's own input paths (``tl_data`` into the load distributor's
-port registers), which the top meets alone by +10.2 ps: the flat run counts
-their least input delay from the register nearest the flat design's mean
-arrival. Hold in func misses by 0.4 ps on one such path (run r19).
+(1) On sign-off's extraction of both levels; on the flow's, +5.2 ps and
++1.5 ps. The hold miss lies on one of the top's own input paths
+(``tl_data[40]`` into the load distributor's skid register), which the top
+meets alone by +14.2 ps: the flat run counts its least input delay from the
+register nearest the flat design's mean arrival (run r21).
 
 Estimates
 ~~~~~~~~~

@@ -24,7 +24,7 @@ r17  hjp_top        routed       +2.9       0         +13.2   0         0     on
 r18  hjp_partition  routed       +41.7      0         +10.0   0         0     row-end straps
 r19  hjp_top        routed       +9.6       0         +13.6   0         0     on r18g
 r20  hjp_partition  sign-off     +20.1      0         +5.6    0         0     port skew, PASS
-r21  hjp_top        sign-off     +3.6       0         +13.4   0         0     RC check, slack
+r21  hjp_top        sign-off     +3.6       0         +13.4   0         0     whole, PASS
 ==== ============== ============ ========== ========= ======= ========= ===== ===============
 
 Timing is at SS with ideal clocks and placement wire estimates, 21 ps of
@@ -51,6 +51,6 @@ detour pass and the ECO's hold repair aimed 10 ps beyond zero, and r19 those
 of the top on it (r19d), whose input paths take a 20 ps setup margin in the
 routed repair. Run r20 gives the partition's sign-off slack of its recorded whole
 run on layout r20h, whose port registers are balanced among themselves (SIGNOFF
-PASS), and r21 the top's sign-off slack (``slack`` and ``electrical`` only) on
-layout r21c, whose routing stage checks the routed repair on OpenROAD's
-extraction.
+PASS), and r21 the top's sign-off slack of its recorded whole run on layout r21c,
+whose routing stage checks the routed repair on OpenROAD's extraction
+(SIGNOFF PASS).

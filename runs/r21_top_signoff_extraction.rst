@@ -131,3 +131,24 @@ arrival, which the partitions' registers pull about 77 ps earlier than the
 top's own (runs/r19). The top meets the path alone, and the partitions'
 copies meet every path flat. It stays in the pending list; the flow's own
 flat check, which reads the flow's extraction, passes.
+
+Whole sign-off of the top
+-------------------------
+
+The top's whole sign-off ran on r21c with ``--record`` (``signoff run
+signoff/hjp_top.toml --record -j 8``, 1 h 53 min, beside flat timing and
+CI), after the partition's recorded PASS on r20h, at commit 84bf6d2. Its
+verdict is SIGNOFF PASS: 29 checks passed, levels among them, and frozen,
+antenna, rebuilt, faults and record do not apply::
+
+    PASS  levels       build/signoff/hjp_partition/report.json says PASS
+    PASS  slack        66 of 66 items passed (setup +3.563 ps, hold +13.432 ps)
+    PASS  ir           drop/VDD 1.3267 % (at most 2), drop/VSS 1.3113 %
+    PASS  drc          ran 258 rules
+    PASS  mutants      28 of 30 caught (93.3%), 19 of 20 control (95%)
+    SIGNOFF PASS hjp_top: 29 passed
+
+The subsystem draws 857.6 mW at TT in the workload, with each partition
+copy at its recorded 202.5 mW. The own target checks of the top pass but for
+the M8 grid's lowest strap (pending, runs/r14); the drop of both levels adds
+up to 1.934% against 3%.
