@@ -2701,6 +2701,12 @@ module hjp_top_tb;
   // Assert apb_presetn across exactly two rising edges of apb_pclk.
   task automatic apb_reset_pulse();
     @(negedge apb_pclk);
+    apb_reset_from_now();
+  endtask
+
+  // Assert apb_presetn at once and release it on the falling edge after two
+  // rising edges of apb_pclk.
+  task automatic apb_reset_from_now();
     apb_presetn = 1'b0;
     repeat (APB_RESET_EDGES) @(posedge apb_pclk);
     @(negedge apb_pclk);
@@ -2866,10 +2872,7 @@ module hjp_top_tb;
         wait (apb_started);
         @(posedge apb_pclk);
         #(reset_ns);
-        apb_presetn = 1'b0;
-        repeat (APB_RESET_EDGES) @(posedge apb_pclk);
-        @(negedge apb_pclk);
-        apb_presetn = 1'b1;
+        apb_reset_from_now();
       end
     join
     apb_transfer(1'b1, part_addr(q, FLUSH_OFFSET), other, 4'hF, rdata, slverr, completed, 1'b1);
@@ -3087,13 +3090,7 @@ module hjp_top_tb;
         u_source.send_in_reset = 1'b1;
         fork
           core_reset_pulse(RESET_CYCLES);
-          begin
-            @(negedge apb_pclk);
-            apb_presetn = 1'b0;
-            repeat (APB_RESET_EDGES) @(posedge apb_pclk);
-            @(negedge apb_pclk);
-            apb_presetn = 1'b1;
-          end
+          apb_reset_pulse();
         join
         u_source.send_in_reset = 1'b0;
       end
