@@ -47,3 +47,11 @@ machine also ran the partition's whole sign-off at eight jobs and the top's
 slack and electrical checks at four, so its time says little about CI
 alone. The run before it had stopped in the top's clock tree stage on a full
 disk; CI now checks for 12 GB of free space first.
+
+On a new machine, a fresh clone of commit 84bf6d2 (the flow of r20h and
+r21c, with the top's check on sign-off's extraction) ran all 38 steps and
+passed them in about 41 minutes with an empty HOME, beside the top's whole
+sign-off and flat timing. A fresh clone of commit c85036b, alone on the
+machine, passed all 38 in about 36 minutes; its longest steps were the
+top's mutants (1,035 s, beside the layouts) and the partition's layout
+(842 s).
