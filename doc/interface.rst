@@ -91,7 +91,8 @@ A partition packs survivors into the low rows of a beat, so ``rout_mask`` is
 ``0000`` otherwise. Data in rows whose mask bit is 0 is not specified. A beat
 leaves as soon as it holds four survivors. A partial beat leaves at once when
 no other beat is being probed in the partition, and otherwise when its oldest
-survivor has waited ``FLUSH_CYCLES`` cycles in the compactor.
+survivor has waited ``FLUSH_CYCLES`` cycles in the compactor. With
+``FLUSH_CYCLES`` at 0 it never waits.
 
 Latency
 ~~~~~~~

@@ -39,7 +39,9 @@ module hjp_compactor
   assign total = 3'(hold_count) + p9_count;
   assign full = total[2];
   assign holding = (hold_count != 2'd0);
-  assign due = holding && (wait_cycles >= flush_cycles);
+  // A FLUSH_CYCLES of 0 lets survivors leave in the cycle they arrive, before
+  // any are held.
+  assign due = (flush_cycles == 8'd0) || (holding && (wait_cycles >= flush_cycles));
   assign flush = !full && (total != 3'd0) && (pipe_empty || due);
   assign emit = full || flush;
 
