@@ -293,7 +293,13 @@ without a write.
 
 The age of the head must saturate rather than wrap. A beat that waited
 through a long stall of the next receiver must still have priority when the
-stall ends.
+stall ends. Each parked beat carries a 13-bit arrival stamp, so a beat that
+waits 8,192 cycles or more would read back its age modulo 8,192. The pool
+therefore also counts its beats by the 2,048-cycle marks that have passed
+them. A beat that three marks have passed has waited over 4,096 cycles and
+enters the head with its age saturated. For any other beat the stamp
+difference is exact. Because the pool is in order, four counts serve all 64
+entries.
 
 Age limit
 ~~~~~~~~~

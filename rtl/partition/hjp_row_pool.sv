@@ -112,13 +112,56 @@ module hjp_row_pool
     end
   end
 
-  // Read the mask and stamp of the entry along with the macros
+  // Count the parked beats by the 2,048-cycle marks that have passed them
+  // A beat that waits 8,192 cycles or more would read back its age modulo
+  // 8,192. With three marks past it a beat has waited over 4,096 cycles, so
+  // beyond any AGE_LIMIT, and with fewer under 6,150, where the stamp
+  // difference is exact. The pool is in order, so the beats past more marks
+  // are read first, and four counts do the work of a lap count in each entry.
+  logic                 lap_mark;
+  logic [POOL_ADDR_W:0] lap_count [4];
+  logic [POOL_ADDR_W:0] lap_left  [4];
+  logic [3:0]           lap_read;
+
+  assign lap_mark = (now[10:0] == 11'd0);
+
+  always_comb begin
+    lap_read[3] = read && (lap_count[3] != '0);
+    lap_read[2] = read && (lap_count[3] == '0) && (lap_count[2] != '0);
+    lap_read[1] = read && (lap_count[3] == '0) && (lap_count[2] == '0) && (lap_count[1] != '0);
+    lap_read[0] = read && (lap_count[3] == '0) && (lap_count[2] == '0) && (lap_count[1] == '0);
+    for (int k = 0; k < 4; k++) begin
+      lap_left[k] = lap_count[k] - (POOL_ADDR_W+1)'(lap_read[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        lap_count[k] <= '0;
+      end
+    end else if (lap_mark) begin
+      lap_count[3] <= lap_left[3] + lap_left[2];
+      lap_count[2] <= lap_left[1];
+      lap_count[1] <= lap_left[0];
+      lap_count[0] <= (POOL_ADDR_W+1)'(write);
+    end else begin
+      lap_count[3] <= lap_left[3];
+      lap_count[2] <= lap_left[2];
+      lap_count[1] <= lap_left[1];
+      lap_count[0] <= lap_left[0] + (POOL_ADDR_W+1)'(write);
+    end
+  end
+
+  // Read the mask, stamp and marks of the entry along with the macros
   logic [ROWS-1:0]    read_mask;
   logic [STAMP_W-1:0] read_stamp;
+  logic               read_old;
 
   always_ff @(posedge clk) begin
     read_mask  <= mask_array[read_pointer];
     read_stamp <= stamp_array[read_pointer];
+    read_old   <= lap_read[3];
   end
 
   // Macros
@@ -209,7 +252,9 @@ module hjp_row_pool
   logic               age_reached;
 
   always_comb begin
-    if (in_flight) begin
+    if (in_flight && read_old) begin
+      head_age_next = '1;
+    end else if (in_flight) begin
       head_age_next = now - read_stamp;
     end else if (head_age != '1) begin
       head_age_next = head_age + STAMP_W'(1);
@@ -244,6 +289,10 @@ module hjp_row_pool
   // takes random state.
   logic checks_on = 1'b0;
   always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  // The mark counts add up to the parked beats
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    lap_count[0] + lap_count[1] + lap_count[2] + lap_count[3] == count);
 
   // A sender that keeps to its credits never overflows the pool
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on) write |-> count < (POOL_ADDR_W+1)'(POOL_DEPTH));
