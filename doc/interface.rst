@@ -210,7 +210,10 @@ At the top, a beat taken at ``rin_`` 300 or more cycles after the last word
 of a frame is taken at ``tl_`` probes the new table in every partition, and a
 beat taken earlier probes, in each partition, either the table from before
 the frame or the table after it. The 300 cycles cover a partition that is
-still running an earlier clear (256 cycles) and its drain.
+still running an earlier clear (256 cycles) and its drain. To keep to this
+rule for any sequence of frames, the top holds ``tl_ready`` low from the cycle
+after it takes a clear's header until every partition that the clear names
+has finished it.
 
 Registers
 ---------

@@ -54,13 +54,78 @@ module hjp_load_dist
     end
   end
 
+  // Track the frames at the port
+  // A clear keeps the port closed from the cycle after its header is taken
+  // until every partition that it names has finished it. When the last word
+  // of a frame is taken, no clear is then waiting or running ahead of it, so
+  // its words land well within the rule of 300 cycles. Headers are told from
+  // data words here, one stage ahead of the decode, because up_ready is
+  // registered.
+  logic                  port_take;
+  logic                  port_in_frame;
+  logic [TL_COUNT_W-1:0] port_words_left;
+  logic                  port_clear_in;
+  logic                  port_clear;
+  logic [PARTITIONS-1:0] lane_clear_queued;
+  logic [PARTITIONS-1:0] lane_clear_running;
+  logic                  clear_block;
+  logic                  header_clear;
+
+  assign port_take     = tl_valid & tl_ready;
+  assign port_clear_in = ~port_in_frame & (tl_data[TL_OP_LSB +: 2] == TL_OP_CLEAR);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_in_frame   <= 1'b0;
+      port_words_left <= '0;
+    end else if (port_take) begin
+      if (!port_in_frame) begin
+        port_in_frame   <= (tl_data[TL_OP_LSB +: 2] == TL_OP_WRITE) && (tl_data[TL_COUNT_LSB +: TL_COUNT_W] != '0);
+        port_words_left <= tl_data[TL_COUNT_LSB +: TL_COUNT_W];
+      end else begin
+        port_in_frame   <= (port_words_left != TL_COUNT_W'(1));
+        port_words_left <= port_words_left - TL_COUNT_W'(1);
+      end
+    end
+  end
+
+  // Follow each clear to the partitions and through their clear
+  // A partition holds tl_ready low from the cycle after it takes a clear until
+  // the clear ends, and nothing enters a lane behind a clear, so an empty lane
+  // shows the clear taken and a high tl_ready after that shows it done.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_clear         <= 1'b0;
+      lane_clear_queued  <= '0;
+      lane_clear_running <= '0;
+    end else begin
+      if (port_take && port_clear_in) begin
+        port_clear <= 1'b1;
+      end else if (header_clear) begin
+        port_clear <= 1'b0;
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (header_clear && header_dest[p]) begin
+          lane_clear_queued[p] <= 1'b1;
+        end else if (lane_clear_queued[p] && !mid_valid[p] && !part_tl_valid[p]) begin
+          lane_clear_queued[p]  <= 1'b0;
+          lane_clear_running[p] <= 1'b1;
+        end else if (lane_clear_running[p] && part_tl_ready[p]) begin
+          lane_clear_running[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign clear_block = port_clear | (|lane_clear_queued) | (|lane_clear_running) | (port_take & port_clear_in);
+
   // register the port
   hjp_skid_buffer #(
     .WIDTH (WORD_W)
   ) u_port (
     .clk        (clk),
     .rst_n      (rst_n),
-    .accept     (all_clear_done),
+    .accept     (all_clear_done & ~clear_block),
     .up_data    (tl_data),
     .up_valid   (tl_valid),
     .up_ready   (tl_ready),
@@ -94,6 +159,7 @@ module hjp_load_dist
   assign word_ready = &near_ready;
   assign take       = word_valid & word_ready;
   assign near_valid = {PARTITIONS{take}} & dest;
+  assign header_clear = take & ~in_frame & (header_op == TL_OP_CLEAR);
 
   // track the frame
   always_ff @(posedge clk) begin
@@ -154,5 +220,16 @@ module hjp_load_dist
       empty <= ~in_frame & ~word_valid & ~|mid_valid & ~|part_tl_valid;
     end
   end
+
+`ifndef SYNTHESIS
+  // The checks judge the state only once the reset has acted.
+  logic checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  // The port and the decode tell the same words for clear headers
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) header_clear |-> port_clear);
+  // A word is taken only while no clear waits or runs
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) port_take |-> !(port_clear || (|lane_clear_queued) || (|lane_clear_running)));
+`endif
 
 endmodule
