@@ -157,8 +157,9 @@ if {$mode ne "shift"} {
 
 # Resets
 # Both resets assert asynchronously and are released through two-stage
-# synchronizers, so their paths to the synchronizers are bounded instead of
-# timed against a clock. The core reset's synchronizer stands in the middle
+# synchronizers, and the APB bridge samples the core reset through one, so
+# their paths to the synchronizers are bounded instead of timed against a
+# clock. The core reset's synchronizer stands in the middle
 # of the spine, near every partition, and 2 ns covers the wire to it from
 # the west pins. In shift, test_mode hands the port resets straight to the
 # registers, and the tester times them like the scan inputs.
@@ -173,17 +174,18 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
     set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports {core_rst_n apb_presetn}]
     set_max_delay -ignore_clock_latency 2000 -from [get_ports {core_rst_n apb_presetn}] \
-        -to [get_pins {*_rst_sync.*/RESETN}]
+        -to [get_pins {*_rst_sync.*/RESETN u_apb_bridge.u_core_sync.meta$*/D}]
 } else {
     set reset_ports [get_ports {core_rst_n apb_presetn}]
-    set reset_syncs [get_pins {*_rst_sync.*/RESETN}]
+    set reset_syncs [get_pins {*_rst_sync.*/RESETN u_apb_bridge.u_core_sync.meta$*/D}]
     set_max_delay -ignore_clock_latency 2000 -from $reset_ports -to $reset_syncs
     set_false_path -hold -from $reset_ports -to $reset_syncs
 }
 
 # Crossings between core_clk and apb_pclk
-# The request and acknowledge reach the other domain through two-stage
-# synchronizers, so only their first stage is bounded, by one core period.
+# The request, the acknowledge and the bridge's view of the core reset reach
+# the other domain through two-stage synchronizers, so only their first
+# stage is bounded, by one core period.
 # The pattern takes the data pins of the one-bit synchronizers' first stage
 # and leaves out the reset synchronizers, whose D carries the scan path.
 set sync_inputs [get_pins {*_sync.meta$*/D}]
@@ -191,8 +193,9 @@ set_max_delay -ignore_clock_latency 714 -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
 # The bridge holds address, data, direction and strobes from before the
-# request until after the acknowledge, and the core holds its response
-# while the acknowledge is high. The handshake takes two synchronizer stages
+# request until after the acknowledge, and the core loads its response only
+# when it performs an access, so it holds from before the acknowledge until
+# the next request. The handshake takes two synchronizer stages
 # on each side, so one core period bounds these paths with a cycle to spare.
 set apb_held [get_cells {u_apb_bridge.bridge_*}]
 set core_held [get_cells {u_regfile.core_rdata* u_regfile.core_error*}]

@@ -73,7 +73,7 @@ passes in the sign-off's bench check at both levels.
      - high
      - The internal core reset is held until the APB request is seen low, the
        core ignores a request that is high when its reset ends,
-       ``core_rst_n`` lasts at least 56 cycles, and the neighbors reset
+       ``core_rst_n`` lasts at least 70 cycles, and the neighbors reset
        their link state with ``core_rst_n``.
      - ``hjp_top_tb:reset_core_apb``, ``hjp_top_tb:reset_apb``,
        ``hjp_top_tb:reset_traffic``, ``hjp_top_tb:rout_link`` and

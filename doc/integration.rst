@@ -77,12 +77,12 @@ be asserted alone, and no order is required between them.
 ================= ========================================================
 Reset             Minimum length
 ================= ========================================================
-``core_rst_n``    56 ``core_clk`` cycles (40 ns), with both clocks running
+``core_rst_n``    70 ``core_clk`` cycles (50 ns), with both clocks running
 ``apb_presetn``   Two ``apb_pclk`` periods
 ================= ========================================================
 
 The core reset must be that long because the APB side has to see it and
-drop any request that it had raised before the core is released. At power-up,
+complete any access that it had under way before the core is released. At power-up,
 start both clocks, hold both resets for their lengths and release them in
 any order.
 

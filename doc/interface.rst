@@ -333,18 +333,19 @@ Both                    As a core reset, and the bridge starts idle.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``core_rst_n`` must stay low for at least 56 core cycles (40 ns, four
+``core_rst_n`` must stay low for at least 70 core cycles (50 ns, five
 ``apb_pclk`` periods) with both clocks running, so that the APB side sees the
-reset and drops any request it had raised. After ``core_rst_n`` rises, the
+reset and completes any access that it had under way. After ``core_rst_n`` rises, the
 core's internal reset is held until the synchronized APB request has been
 seen low, and the core ignores a request that is already high when its reset
 ends. ``apb_presetn`` must stay low for at least two ``apb_pclk`` periods.
 
 The first access may start in the first ``apb_pclk`` cycle after either reset
 ends. An access starts in its setup phase, at the first ``apb_pclk`` edge that
-samples ``apb_psel`` high. The APB side sees the core reset through its own
-synchronizer, which asserts at once and releases on the third ``apb_pclk``
-edge after ``core_rst_n`` rises. An access that starts on or before that edge
+samples ``apb_psel`` high. The APB side samples the core reset through a
+two-stage synchronizer. It sees the core down from the second ``apb_pclk``
+edge after ``core_rst_n`` falls, and up again from the third edge after
+``core_rst_n`` rises. An access that starts on or before that third edge
 completes with ``apb_pslverr`` set and no effect. Accesses that start on the
 fourth edge or later complete normally, also while the partitions run their
 post-reset clear.

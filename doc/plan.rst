@@ -67,8 +67,9 @@ stage of the row data has one clock gate (``hjp_clock_gate``), and
 extracted parasitics, is run in addition to the per-level sign-off, because
 a path between a partition register and a spine station crosses both trees.
 
-The only crossings between the clocks are in the APB bridge. The request
-and the acknowledge each pass a two-stage synchronizer (``hjp_sync``).
+The only crossings between the clocks are in the APB bridge. The request,
+the acknowledge and the bridge's view of ``core_rst_n`` each pass a
+two-stage synchronizer (``hjp_sync``).
 Address, data, direction and strobes, and the read data going back, are held
 in registers that do not change while a request or acknowledge is active.
 Their paths into the other domain are bounded by a maximum delay of one core
@@ -105,10 +106,14 @@ host reloads the tables (R11). The table-load source resets with
 ``core_rst_n`` and starts again with a header, so a data word of an
 interrupted frame is never decoded as a header (R12).
 
-The APB side has its own synchronizer of the core reset, which asserts at
-once and releases on the third ``apb_pclk`` edge after ``core_rst_n`` rises.
-While it is asserted, the bridge completes every access with
-``apb_pslverr`` set and drops any request it had raised. The core ignores a
+The APB side samples the core reset as data, through a two-stage
+synchronizer and one more register, and no asynchronous reset reaches its
+logic. It sees the core down from the second ``apb_pclk`` edge after
+``core_rst_n`` falls and up from the third edge after it rises. While the
+core is down, the bridge completes every access with ``apb_pslverr`` set and
+drops any request it had raised. The register file's read data and error
+have no reset and change only when an access is performed, so a read whose
+acknowledge a core reset meets still returns its true value. The core ignores a
 request that is already high when its reset ends, so a write raised before
 the reset can never take effect after it (R5). The bridge's holding
 registers have no reset and are loaded only while no request or acknowledge
@@ -116,14 +121,14 @@ is active. An APB reset during a write therefore leaves the core to
 complete it whole or to have no effect, never to take a partly updated
 value (R13).
 
-The minimum length of ``core_rst_n`` is 56 core cycles (40 ns, four
-``apb_pclk`` periods). The bridge drops its request at its first
-``apb_pclk`` edge after the reset asserts, which is at most 14 core cycles
-later, and the core's synchronizer sees the request low within three more
-cycles. The round trip thus takes at most 17 core cycles, and 56 leaves 39
-cycles of margin, so in normal use the request is already low when the
-core's synchronizer releases. The hold on the release register covers a
-reset that ends earlier. ``apb_presetn`` needs two ``apb_pclk`` periods.
+The minimum length of ``core_rst_n`` is 70 core cycles (50 ns, five
+``apb_pclk`` periods). The bridge sees the reset at the second
+``apb_pclk`` edge after it asserts and completes the access under way at
+the third, so the master sees ``apb_pready`` no more than 40 ns after the
+reset asserts, and the core's synchronizer sees the request low within
+three more core cycles. In normal use the access is therefore complete and
+the request low when the core's synchronizer releases. The hold on the
+release register covers a reset that ends earlier. ``apb_presetn`` needs two ``apb_pclk`` periods.
 After it, the bridge raises no new request until the acknowledge of an
 interrupted one has fallen, so the four-phase handshake stays in step.
 

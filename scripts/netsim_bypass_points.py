@@ -21,7 +21,6 @@ POINTS = [
     ("u_reset_ctrl.release_n", 0, 1),
     ("u_reset_ctrl.trunk_n", 0, 1),
     ("u_reset_ctrl.leaf_n[*]", 0, 1),
-    ("u_apb_bridge.core_up_q", 0, 1),
     ("u_apb_bridge.apb_request", 0, 0),
     ("u_apb_bridge.pready_q", 0, 1),
     ("u_apb_bridge.pslverr_q", 0, 1),

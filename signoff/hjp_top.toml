@@ -154,13 +154,20 @@ reason = "held from before the request rises until after the acknowledge falls, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.core_rdata", "u_regfile.core_error"]
-reason = "held while the acknowledge is high, and captured in the APB domain on the synchronized acknowledge"
+reason = "loaded only when the core performs an access, with no reset, so held from before the acknowledge rises until the next request, and captured in the APB domain on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_apb_bridge.u_core_sync.*"]
+modes = ["func", "bist"]
+reason = "the APB bridge samples the core reset as data through a two-stage synchronizer (u_apb_bridge.u_core_sync), and only registers of its own domain feed its logic"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func", "bist"]
-reason = "both resets assert asynchronously and are released through two-stage reset synchronizers (u_reset_ctrl.u_core_rst_sync, u_apb_bridge.u_apb_rst_sync, u_apb_bridge.u_core_rst_sync)"
+reason = "both resets assert asynchronously and are released through two-stage reset synchronizers (u_reset_ctrl.u_core_rst_sync, u_apb_bridge.u_apb_rst_sync)"
 
 [[crossing]]
 scheme = "other"

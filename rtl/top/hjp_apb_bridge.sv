@@ -28,7 +28,7 @@ module hjp_apb_bridge (
 
   logic apb_rst_n;
   logic core_view_n;
-  logic core_up_q;
+  logic core_view_q;
   logic core_up;
   logic setup_core_down;
   logic refuse;
@@ -45,24 +45,22 @@ module hjp_apb_bridge (
     .rst_out_n (apb_rst_n)
   );
 
-  hjp_reset_sync u_core_rst_sync (
-    .clk       (apb_pclk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_view_n)
+  // Sample the core reset as data
+  // The core counts as up from the third edge after its reset ends, and as
+  // down from the second edge after it is asserted. Only registers of this
+  // domain feed core_up, so a reset that falls near an edge cannot split one
+  // response between two outcomes.
+  hjp_sync u_core_sync (
+    .clk (apb_pclk),
+    .d   (core_rst_n),
+    .q   (core_view_n)
   );
 
-  // The core counts as up from the third edge after its reset ends, and as
-  // down as soon as its reset is asserted.
   always_ff @(posedge apb_pclk) begin
-    if (!core_view_n) begin
-      core_up_q <= 1'b0;
-    end else begin
-      core_up_q <= 1'b1;
-    end
+    core_view_q <= core_view_n;
   end
 
-  assign core_up = core_up_q & core_view_n;
+  assign core_up = core_view_n & core_view_q;
 
   // Judge an access by the core state at its setup phase. After both resets
   // the setup can come while this bridge is still held by its own reset

@@ -177,18 +177,23 @@ module hjp_regfile
     end
   end
 
-  // hold the response while the acknowledge is high
+  // Hold the response until the next access
+  // The data and error have no reset, so a core reset that meets an access
+  // leaves them as the APB side may still read them under the acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_ack   <= 1'b0;
-      core_rdata <= '0;
-      core_error <= 1'b0;
+      core_ack <= 1'b0;
     end else if (stage_b) begin
-      core_ack   <= 1'b1;
+      core_ack <= 1'b1;
+    end else if (!request_sync) begin
+      core_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_b) begin
       core_rdata <= write ? '0 : read_value;
       core_error <= access_error;
-    end else if (!request_sync) begin
-      core_ack   <= 1'b0;
     end
   end
 

@@ -22,7 +22,7 @@ module hjp_top_tb;
 
   // timing rules
   localparam int LANES          = 2;
-  localparam int RESET_CYCLES   = 56;
+  localparam int RESET_CYCLES   = 70;
   localparam int CLEAR_CYCLES   = 256;
   localparam int LINK_LIMIT     = 16;
   localparam int FIRST_CREDIT_LIMIT = 300;
