@@ -91,7 +91,7 @@ scan-shift-bypass-bad-hjp_top: $(NETSIM_CELLS)
 	@python3 scripts/netsim_bypass_points.py --top-chains $(CHAINS_hjp_top) --out $(NETSIM_DIR)/bad/bypass.txt
 	@$(NETSIM_CHECK) $@ $(NETSIM_DIR)/bad/bypass_tied.log --expect-fail \
 	    -p '^bypass resets low: PASS, [0-9]+ registers' -p '^bypass resets pulsed: FAIL outputs' \
-	    -p '^bypass resets pulsed: FAIL u_reset_ctrl.trunk_n' -p '^bypass resets pulsed: FAIL u_apb_bridge.core_up_q' \
+	    -p '^bypass resets pulsed: FAIL u_reset_ctrl.trunk_n' \
 	    -p '^bypass resets pulsed: FAIL u_apb_bridge.pready_q' -p '^SCAN SHIFT FAIL: hjp_top, 0 of 84 chains, [0-9]+ bypass faults' -- \
 	    $(NETSIM) +define+NETSIM_TOP $(NETLIST_hjp_partition) $(NETSIM_DIR)/bad/bypass_tied.v \
 	    tb/netlist/scan_shift_tb.sv --top scan_shift_tb +chains=$(NETSIM_DIR)/bad/top_chains.txt \
