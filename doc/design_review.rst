@@ -195,13 +195,14 @@ passes in the sign-off's bench check at both levels.
        leaves the bridge one response behind, so the next request completes
        with the old response.
      - medium
-     - None yet. The specified 714 ps core clock rules it out; the interface
-       should bound the ratio of the clocks, or the bridge wait out an
-       interrupted acknowledge.
-     - Reproduced by ``make sim-top TEST=reset_min`` with
-       ``+slow_core_ns=6.3``; not in the bench, because it lies outside the
-       specified clocks.
-     - open
+     - The interface bounds the core clock at a period of 5 ns in ``func``
+       and ``bist``, half the APB period. With the bridge that samples the
+       core reset through a synchronizer, ``reset_min`` (seed 1) passes
+       with ``+slow_core_ns=6.3`` and fails at 10 ns.
+     - ``hjp_top_tb:reset_min`` runs its slow-core cases at 5 ns, and the
+       reset, register and link runs pass with the whole bench at core
+       periods of 1, 2, 4 and 5 ns.
+     - closed
    * - C1
      - Hold repair filled the partition: 27,250 hold cells, 66.65%.
      - medium

@@ -23,6 +23,10 @@ Signal          Use
 ``apb_presetn`` APB reset, active low
 =============== ============================================================
 
+In ``func`` and ``bist``, ``core_clk`` must run at a period of at most 5 ns,
+half the ``apb_pclk`` period, so that the APB bridge's handshake keeps every
+rule below.
+
 Both resets are asserted asynchronously and released synchronously in their
 own domain. At the partition level ``core_rst_n`` is already synchronous to
 ``core_clk``, because the top drives it from its own synchronizer.
@@ -102,9 +106,9 @@ A partition probes ``LANES`` rows at a time. The subsystem is built with
 and 3, and each group is arbitrated on its own.
 
 Without contention (the partition idle, credits available, no load, and no
-two live rows of a group on one bank) a beat takes exactly 12 cycles from
-``rin_valid`` at the partition's ports to its survivors' ``rout_valid``, and
-56 cycles through ``hjp_top``. The limits are 14 and 70. A beat whose rows
+two live rows of a group on one bank) a beat takes exactly 12 cycles (11 at
+``LANES`` = 4) from ``rin_valid`` at the partition's ports to its survivors'
+``rout_valid``, and 56 cycles through ``hjp_top``. The limits are 14 and 70. A beat whose rows
 all drop produces no output.
 
 Throughput
@@ -114,7 +118,8 @@ With uniform keys, every row matching and the sender always ready, each
 partition sustains at least 0.62 rows per lane per cycle, which at two lanes
 is 1.24 rows or 0.31 beats a cycle. A group spends as many cycles in
 arbitration as its most requested bank has requests, so a group whose two
-live rows share a bank adds one cycle.
+live rows share a bank adds one cycle. A row whose mask bit is 0 or whose key
+is 0 requests no bank.
 
 Row links
 ---------
@@ -126,6 +131,8 @@ and ``rout_credit`` do the same towards the next receiver.
 
 - A sender starts with zero credits and may send one beat for each credit it
   holds. A beat on ``rin_valid`` without a credit is a protocol error.
+- A beat with ``rin_mask`` 0000 is legal. It uses and returns a credit and
+  produces no output.
 - After its reset ends, a receiver first clears its tables (256 cycles) and
   then returns its full credit count as one pulse a cycle. A partition's
   count, and so that of the top's rows-in link, is 64.
@@ -134,13 +141,17 @@ and ``rout_credit`` do the same towards the next receiver.
   ends, plus one for each beat that leaves) and sends one pulse in every
   cycle in which that count is not zero, so the first returns can follow the
   announcement directly. Into an idle partition that owes no other credit,
-  a beat's credit pulse comes exactly 6 cycles after its ``rin_valid``.
+  a beat's credit pulse comes exactly 5 cycles after its ``rin_valid`` (4 at
+  ``LANES`` = 4).
 - The aggregation unit must grant between 32 and 64 credits on the rows-out
-  link and return each credit within 14 cycles of taking its beat. A credit
-  is held from the moment a beat enters the hash stage of partition 3 until
-  the aggregation unit returns it, a loop of 14 cycles plus that turnaround,
-  so fewer credits or a slower return can hold throughput below 0.62 rows
-  per lane per cycle. More than 64 outstanding credits overflow the
+  link and return each credit within 14 cycles, counted from the cycle in
+  which ``rout_valid`` carries the beat to the cycle of its ``rout_credit``
+  pulse. The credits may be granted at any time after ``rout_link_up``
+  rises. Fewer or later credits lower only throughput. A credit is held from
+  the moment a beat enters the hash stage of partition 3 until the
+  aggregation unit returns it, a loop of 14 cycles plus that turnaround, so
+  fewer credits or a slower return can hold throughput below 0.62 rows per
+  lane per cycle. More than 64 outstanding credits overflow the
   partition's counter.
 - ``rout_link_up`` (top only) rises once every register on the rows-out
   credit path (the south port register, its station and partition 3's credit
@@ -168,6 +179,7 @@ Header   Field     Value
 ======== ========= ==========================================================
 1:0      op        0 write, 1 clear, 2 and 3 reserved
 4:2      target    0 to 3 one partition, 4 all partitions, 5 to 7 reserved
+7:5      reserved  Ignored
 11:8     bank      Bank of a write
 19:12    bucket    First bucket of a write
 28:20    count     Number of data words of a write, 0 to 511
@@ -209,11 +221,12 @@ table.
 At the top, a beat taken at ``rin_`` 300 or more cycles after the last word
 of a frame is taken at ``tl_`` probes the new table in every partition, and a
 beat taken earlier probes, in each partition, either the table from before
-the frame or the table after it. The 300 cycles cover a partition that is
-still running an earlier clear (256 cycles) and its drain. To keep to this
-rule for any sequence of frames, the top holds ``tl_ready`` low from the cycle
-after it takes a clear's header until every partition that the clear names
-has finished it.
+the frame or the table after it. At the partition, a beat taken at ``rin_``
+in the same cycle as a load's header, or later, probes the new table. The
+300 cycles cover a partition that is still running an earlier clear (256
+cycles) and its drain. To keep to this rule for any sequence of frames, the
+top holds ``tl_ready`` low from the cycle after it takes a clear's header
+until every partition that the clear names has finished it.
 
 Registers
 ---------
@@ -320,7 +333,9 @@ Event                   Effect
                         rises as the internal reset ends. The host must reload
                         the tables and registers. The APB side stays up, and an
                         access while the core is in reset completes with
-                        ``apb_pslverr`` set and no effect.
+                        ``apb_pslverr`` set and no effect. An access under
+                        way when ``core_rst_n`` falls completes normally or
+                        with ``apb_pslverr`` set and no effect.
 ``apb_presetn`` alone   The APB bridge returns to idle and ``apb_pready`` is
                         low while the reset is asserted. The core and its
                         registers keep running. An access that the reset
@@ -335,20 +350,21 @@ Minimum lengths
 
 ``core_rst_n`` must stay low for at least 70 core cycles (50 ns, five
 ``apb_pclk`` periods) with both clocks running, so that the APB side sees the
-reset and completes any access that it had under way. After ``core_rst_n`` rises, the
-core's internal reset is held until the synchronized APB request has been
-seen low, and the core ignores a request that is already high when its reset
-ends. ``apb_presetn`` must stay low for at least two ``apb_pclk`` periods.
+reset and completes any access that it had under way. After ``core_rst_n``
+rises, the core's internal reset is held until the synchronized APB request
+has been seen low, and the core ignores a request that is already high when
+its reset ends. ``apb_presetn`` must stay low for at least two ``apb_pclk``
+periods.
 
-The first access may start in the first ``apb_pclk`` cycle after either reset
-ends. An access starts in its setup phase, at the first ``apb_pclk`` edge that
-samples ``apb_psel`` high. The APB side samples the core reset through a
-two-stage synchronizer. It sees the core down from the second ``apb_pclk``
-edge after ``core_rst_n`` falls, and up again from the third edge after
-``core_rst_n`` rises. An access that starts on or before that third edge
-completes with ``apb_pslverr`` set and no effect. Accesses that start on the
-fourth edge or later complete normally, also while the partitions run their
-post-reset clear.
+An access starts in its setup phase, at the first ``apb_pclk`` edge that
+samples ``apb_psel`` high. After ``apb_presetn``, an access may have its setup
+phase at the first ``apb_pclk`` edge that samples ``apb_presetn`` high. The
+APB side samples the core reset through a two-stage synchronizer. It sees the
+core down from the second ``apb_pclk`` edge after ``core_rst_n`` falls, and
+up again from the third edge after ``core_rst_n`` rises. An access that
+starts on or before that third edge completes with ``apb_pslverr`` set and
+no effect. Accesses that start on the fourth edge or later complete
+normally, also while the partitions run their post-reset clear.
 
 The column-scan unit, the aggregation unit and the table-load source must
 reset their link state with ``core_rst_n``. The table-load source abandons a
@@ -408,7 +424,7 @@ reaches every port through registers, so all of them are synchronous to
 Port                Dir   Width  Use
 =================== ===== ====== ============================================
 core_clk            in    1      Core clock
-core_rst_n          in    1      Reset, synchronous
+core_rst_n          in    1      Reset, synchronous (see below)
 rin_data            in    1536   Beat in
 rin_mask            in    4      Row valid bits
 rin_valid           in    1      Beat present
@@ -425,7 +441,10 @@ cfg_slot_sel        in    2      ``SLOT_SEL``
 cfg_hash_mult       in    32     ``HASH_MULT``, bit 0 taken as 1
 cfg_age_limit       in    12     ``AGE_LIMIT``
 cfg_flush_cycles    in    8      ``FLUSH_CYCLES``
-sts_idle            out   1      No beat in the partition, none parked, no load
+sts_idle            out   1      No beat in the partition, none parked, no
+                                 load. Registered, so low from the second
+                                 cycle after a beat's ``rin_valid`` and from
+                                 the cycle after a word is taken at ``tl_``
 sts_ready           out   1      Post-reset clear done
 sts_bist_map        out   22     Fail bit of each macro, numbered as *m* above
 bist_en             in    1      BIST mode, static
@@ -437,6 +456,9 @@ test_mode           in    1      Test mode
 scan_in             in    18     Chain inputs
 scan_out            out   18     Chain outputs
 =================== ===== ====== ============================================
+
+``core_rst_n`` acts at the first ``core_clk`` edge that samples it low. The
+outputs are low from that edge, and one cycle of reset is enough.
 
 At the partition level the table-load stream carries only frames for that
 partition, a clear takes the same 256 cycles, and the partition's credits

@@ -158,9 +158,11 @@ P9    Compactor
 P10   Port register for ``rout_``
 ===== ======================================================================
 
-Eleven stages give 11 cycles without contention, against the limit of 14, so
-three stages remain for the request distribution, the response gather or the
-compactor if placement shows that they need them. The row data (1,536 bits
+Eleven stages give 11 cycles without contention at ``LANES`` = 4, against
+the limit of 14. The design is built with ``LANES`` = 2, whose second group
+leaves the issue register a cycle later, so a beat takes 12 cycles. The
+remaining stages are available for the request distribution, the response
+gather or the compactor if placement shows that they need them. The row data (1,536 bits
 and the mask) travels beside the probe from P1 to P8 in flip-flops.
 
 The latency through the top is the sum below.
@@ -169,13 +171,13 @@ The latency through the top is the sum below.
 Path                                                          Cycles
 ============================================================= ==========
 North port register and station to ``u_part0``                2
-Four partitions, 11 each                                      44
+Four partitions, 12 each                                      48
 Stations between partitions (one, two and one)                4
 Station and south port register                               2
-Total, against the limit of 70                                52
+Total, against the limit of 70                                56
 ============================================================= ==========
 
-The 18 cycles of margin are available for more stations if the top's
+The 14 cycles of margin are available for more stations if the top's
 placement needs them.
 
 Arbitration and throughput
@@ -201,7 +203,7 @@ Largest load   Assignments   Probability
 E[max bank load] = 88,384 / 65,536 = 1.349, so a partition sustains 0.741
 beats per cycle. With four rows per beat and four lanes this is 0.741 rows
 per lane per cycle, 19% above the target of 0.62. A row whose mask bit is 0
-requests no bank. Skewed keys raise the largest bank load and lower the
+or whose key is 0 requests no bank. Skewed keys raise the largest bank load and lower the
 rate below this figure.
 
 ``LANES`` may be 2 or 4. A beat issues in groups of ``LANES`` rows, and a
@@ -374,7 +376,7 @@ beat a cycle. It emits a full beat as soon as it has four survivors.
 
 A partial beat leaves at once when no beat is between P1 and P8. A lone beat
 is thus never held, and the latency without contention stays at 11 cycles
-(R7). Under traffic a partial beat leaves when its oldest survivor has
+at ``LANES`` = 4 and 12 at ``LANES`` = 2 (R7). Under traffic a partial beat leaves when its oldest survivor has
 waited ``FLUSH_CYCLES`` cycles (reset value 8) without completing a beat.
 
 Memories
