@@ -1000,6 +1000,7 @@ module hjp_partition_tb;
 
   // Run compact: misses, null keys, partial beats, entry order and flush
   task automatic test_compact();
+    int          flush_values [7] = '{20, 8, 3, 200, 0, 1, 255};
     logic [31:0] key_both;
     logic [31:0] key_second;
     logic [31:0] key_after_empty;
@@ -1047,11 +1048,12 @@ module hjp_partition_tb;
     u_source.gap_percent = 0;
 
     // flush under traffic: a lone survivor waits FLUSH_CYCLES while all-miss beats pass
-    for (int k = 0; k < 4; k++) begin
-      int     flush;
-      int     misses;
-      longint taken;
-      flush = k == 0 ? 20 : (k == 1 ? 8 : (k == 2 ? 3 : 200));
+    foreach (flush_values[k]) begin
+      int          flush;
+      int          misses;
+      longint      taken;
+      logic [31:0] survivor;
+      flush = flush_values[k];
       misses = flush / 2 + 40;
       cfg_flush_cycles = 8'(flush);
       bench_note($sformatf("flush under traffic, FLUSH_CYCLES %0d", flush));
@@ -1063,12 +1065,14 @@ module hjp_partition_tb;
         stim.send_beat(rows, 4'b1111);
       end
       drain(2000);
-      taken = scoreboard.out_cycle(stim.next_header - 4 * misses - 1)
-              - scoreboard.sent_cycle(stim.next_header - 4 * misses - 1);
+      survivor = stim.next_header - 4 * misses - 1;
+      taken = scoreboard.out_cycle(survivor) - scoreboard.sent_cycle(survivor);
       bench_note($sformatf("lone survivor took %0d cycles", taken));
+      if (scoreboard.sent_cycle(survivor + 1) != scoreboard.sent_cycle(survivor) + 1)
+        bench_error("bench: the first all-miss beat did not follow the survivor in the next cycle");
       if (taken != LATENCY + flush)
-        bench_error($sformatf("flush: survivor took %0d cycles with FLUSH_CYCLES %0d, expected %0d",
-                              taken, flush, LATENCY + flush));
+        bench_error($sformatf("flush: lone survivor under traffic left %0d cycles after its rin_valid with FLUSH_CYCLES %0d, expected exactly %0d (latency %0d plus FLUSH_CYCLES)",
+                              taken, flush, LATENCY + flush, LATENCY));
     end
 
     // a held survivor leaves as soon as the last beat behind it has been
