@@ -1642,6 +1642,10 @@ module hjp_partition_tb;
     end
     stim.forget_keys();
     fill_table(8);
+
+    // a stall past twice the age range
+    drain(4000);
+    stall_age(1000, 2 * 8192 + 500);
     for (int i = 0; i < 100; i++)
       stim.send_hit_beat();
   endtask
@@ -1712,6 +1716,92 @@ module hjp_partition_tb;
                               scoreboard.out_cycle(headers[b]), expected[b]));
     end
     bench_note($sformatf("%0d beats took the place of a newer one", displaced));
+  endtask
+
+  // Withhold the receiver's credits for a number of cycles while conflict-free
+  // beats fill the pool, then return them at full rate with beats still
+  // arriving at full rate. Every parked beat has then waited past AGE_LIMIT,
+  // so it goes ahead of new beats and leaves within 448 cycles plus the
+  // latency. Stalls longer than 8,192 cycles catch an age that wraps in the
+  // beats behind the head. A beat sent after the stall keeps the usual bound
+  // of AGE_LIMIT + 448 plus the latency. The stream lasts longer than that
+  // bound, so that a parked beat that lost its priority waits for its end.
+  task automatic stall_age(int age, int stall);
+    logic [31:0] headers [$];
+    int          banks [16];
+    row_t        rows [4];
+    longint      held_from;
+    longint      released;
+    longint      worst_parked;
+    longint      worst_stream;
+    logic [31:0] worst_header;
+    int          parked;
+    int          backlog;
+    int          stream;
+    int          delay_max;
+    bench_note($sformatf("AGE_LIMIT %0d, receiver stalled for %0d cycles", age, stall));
+    cfg_age_limit = 12'(age);
+    delay_max = u_sink.delay_max;
+    u_sink.delay_min = 1;
+    u_sink.delay_max = 1;
+    u_clock.wait_cycles(4);
+
+    // spend the held credits, fill the pool, and queue the stream behind it
+    @(negedge core_clk);
+    u_sink.withhold = 1'b1;
+    held_from = now() + 1;
+    backlog = int'(u_sink.outstanding()) + LINK_CREDITS;
+    stream  = (age + 448) / 2 + 100;
+    for (int b = 0; b < backlog + stream; b++) begin
+      stim.shuffle_banks(banks);
+      for (int r = 0; r < 4; r++)
+        rows[r] = stim.make_row(stim.hit_key_in_bank(banks[r]));
+      headers.push_back(rows[0][31:0]);
+      stim.send_beat(rows, 4'b1111);
+    end
+    while (now() < held_from + stall - 1)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    u_sink.withhold = 1'b0;
+    released = now() + 1;
+    bench_note($sformatf("credits return after %0d cycles, %0d beats sent, %0d queued", released - held_from,
+                         u_source.beats_sent, u_source.queued()));
+    drain(12000);
+    u_sink.delay_max = delay_max;
+
+    // beats parked through the stall, and beats sent after it
+    parked = 0;
+    worst_parked = 0;
+    worst_stream = 0;
+    worst_header = '0;
+    foreach (headers[b]) begin
+      longint sent;
+      longint left;
+      sent = scoreboard.sent_cycle(headers[b]);
+      left = scoreboard.out_cycle(headers[b]);
+      if (sent < 0 || left < 0)
+        continue;
+      if (sent < released && left >= released) begin
+        parked++;
+        if (left - released > worst_parked) begin
+          worst_parked = left - released;
+          worst_header = headers[b];
+        end
+      end else if (sent >= released && left - sent > worst_stream) begin
+        worst_stream = left - sent;
+      end
+    end
+    bench_note($sformatf("%0d beats parked through the stall, the last left %0d cycles after it; longest wait after it %0d",
+                         parked, worst_parked, worst_stream));
+    if (parked < LINK_CREDITS)
+      bench_error($sformatf("bench: only %0d beats parked through the stall", parked));
+    if (worst_parked > 448 + LATENCY)
+      bench_error($sformatf("age: beat %08h parked through a %0d-cycle stall left %0d cycles after the credits returned; having waited past AGE_LIMIT %0d it must go ahead of new beats and leave within 448 + %0d",
+                            worst_header, stall, worst_parked, age, LATENCY));
+    if (worst_stream > age + 448 + LATENCY)
+      bench_error($sformatf("age: a beat sent after the stall waited %0d cycles, above AGE_LIMIT + 448 + %0d = %0d",
+                            worst_stream, LATENCY, age + 448 + LATENCY));
+    cfg_age_limit = 12'd256;
   endtask
 
   // Run r4_age: fill the pool during a clear, then conflict-free traffic
@@ -1811,6 +1901,10 @@ module hjp_partition_tb;
     exact_age(21, 720);
     exact_age(30, 980);
     cfg_age_limit = 12'd256;
+
+    // parked beats keep their priority through stalls past the age range
+    stall_age(2000, 8492);
+    stall_age(4095, 8201);
   endtask
 
   // Reset in each cycle of a load frame. The source abandons the frame and
