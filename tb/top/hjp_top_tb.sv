@@ -1927,7 +1927,7 @@ module hjp_top_tb;
     row_t old_rows [$];
     word_t next_words [$];
     longint clear_taken;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     sink_grant = 64;
     u_sink.delay_min = 1;
     u_sink.delay_max = 6;
@@ -2031,6 +2031,7 @@ module hjp_top_tb;
 
     clear_during_traffic(1);
     run_backed_up_load();
+    frames_behind_clears();
     check_idle("tableload");
   endtask
 
@@ -2179,6 +2180,206 @@ module hjp_top_tb;
       error($sformatf("bench: first beat taken at %0d, meant for the guard edge %0d",
                       scoreboard.sent_cycle(first_header), edge_cycle));
     drain($sformatf("beats at the guard edge of target %0d", target));
+  endtask
+
+  // Apply a stream of frames to the model, one frame at a time.
+  function automatic void apply_stream(word_t words [$]);
+    int index;
+    index = 0;
+    while (index < words.size()) begin
+      word_t frame [$];
+      int length;
+      length = ref_frame_length(words[index]);
+      for (int i = 0; i < length && index + i < words.size(); i++)
+        frame.push_back(words[index + i]);
+      stimulus.apply_frame(frame);
+      index += length;
+    end
+  endfunction
+
+  // Name a stream of frames for the messages, as in "clear 2, write all bank 5 x1".
+  function automatic string describe_stream(word_t words [$]);
+    string text;
+    int index;
+    text = "";
+    index = 0;
+    while (index < words.size()) begin
+      string target;
+      target = words[index][4:2] == 3'd4 ? "all" : $sformatf("%0d", words[index][4:2]);
+      if (text != "")
+        text = {text, ", "};
+      if (words[index][1:0] == 2'd1)
+        text = {text, $sformatf("clear %s", target)};
+      else
+        text = {text, $sformatf("write %s bank %0d x%0d", target, words[index][11:8], words[index][28:20])};
+      index += ref_frame_length(words[index]);
+    end
+    return text;
+  endfunction
+
+  // Send frames back to back with tl_valid held, then take one beat at rin_
+  // exactly delay cycles after the last word was taken at tl_. Each row
+  // carries, in every partition's key field, a key that the frames wrote
+  // there and that is still in the table, or else a key loaded before, so a
+  // row that misses a partition's new table drops. Rows that have not come
+  // when STATUS reads idle are reported.
+  task automatic guard_behind_clears(input word_t words [$], input int delay);
+    logic [31:0] fresh [4][$];
+    row_t        rows [4];
+    logic [31:0] headers [4];
+    logic [31:0] status;
+    string       what;
+    string       lost;
+    longint      edge_cycle;
+    longint      start;
+    int          index;
+    int          missing;
+    what = describe_stream(words);
+    send_frame(words, 0);
+    note($sformatf("frames %s: %0d words taken from +0 to +%0d, beat %0d cycles after the last", what,
+                   words.size(), u_tl.take_cycle[$] - u_tl.take_cycle[0], delay));
+    apply_stream(words);
+    stimulus.rebuild_pools();
+
+    // keys that the frames left in each partition's table
+    index = 0;
+    while (index < words.size()) begin
+      int target;
+      target = int'(words[index][4:2]);
+      for (int p = 0; p < 4; p++) begin
+        if (target != p && target != 4)
+          continue;
+        if (words[index][1:0] == 2'd1)
+          fresh[p].delete();
+        for (int i = 1; i < ref_frame_length(words[index]); i++) begin
+          fresh[p].push_back(words[index + i][31:0]);
+          fresh[p].push_back(words[index + i][95:64]);
+        end
+      end
+      index += ref_frame_length(words[index]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int i = fresh[p].size() - 1; i >= 0; i--) begin
+        logic [31:0] attribute;
+        if (!ref_lookup(p, fresh[p][i], attribute))
+          fresh[p].delete(i);
+      end
+    end
+
+    for (int r = 0; r < 4; r++) begin
+      rows[r] = stimulus.make_row(-1);
+      for (int p = 0; p < 4; p++)
+        if (fresh[p].size() != 0)
+          rows[r][32 + 32 * stimulus.key_sel(p) +: 32] = fresh[p][(r + p) % fresh[p].size()];
+      headers[r] = rows[r][31:0];
+    end
+    if (stimulus.survivors(rows, 4'b1111) != 4)
+      error($sformatf("bench: frames %s leave no key for every row", what));
+
+    // take the beat at the chosen edge
+    edge_cycle = last_word_taken + delay;
+    while (now() < edge_cycle - 1)
+      @(posedge core_clk);
+    u_source.push(stimulus.make_beat(rows, 4'b1111, 1'b0), 4'b1111);
+    @(posedge core_clk);
+    if (scoreboard.sent_cycle(headers[0]) != edge_cycle)
+      error($sformatf("bench: beat taken at %0d, meant for %0d", scoreboard.sent_cycle(headers[0]), edge_cycle));
+
+    // wait for the rows, or for STATUS idle with rows missing
+    start = now();
+    do begin
+      missing = 0;
+      for (int r = 0; r < 4; r++)
+        if (!scoreboard.seen(headers[r]))
+          missing++;
+      if (missing == 0)
+        break;
+      reg_read(STATUS_ADDR, status);
+    end while (!(status[0] === 1'b1 && now() - start > TOP_LATENCY) && now() - start < 4000);
+    // give up the missing rows, so that the drain below does not wait for them
+    lost = "";
+    missing = 0;
+    for (int r = 0; r < 4; r++) begin
+      if (!scoreboard.seen(headers[r])) begin
+        row_t row;
+        row = stimulus.row_in_of[headers[r]];
+        stimulus.set_outcome(headers[r], 0, 1'b0, row);
+        stimulus.set_outcome(headers[r], 1, 1'b0, row);
+        lost = {lost, $sformatf(" %08h", headers[r])};
+        missing++;
+      end
+    end
+    if (missing != 0)
+      error($sformatf("frames %s: %0d of 4 rows (%s ) of the beat taken at rin_ %0d cycles after the last word was taken at tl_ never came out; a beat taken %0d or more cycles after a frame's last word must probe the new table in every partition, which holds its keys",
+                      what, missing, lost, delay, LOAD_GUARD));
+    drain(what);
+  endtask
+
+  // Frames queued behind clears: two clears and a write of one partition,
+  // a clear of all and of one with a write to all, and random mixes of
+  // clears and short writes that end with a write to every partition that
+  // a clear emptied.
+  task automatic frames_behind_clears();
+    word_t words [$];
+    word_t write [$];
+    int    p;
+    int    q;
+    p = $urandom_range(3);
+    q = (p + 1 + $urandom_range(2)) % 4;
+    for (int k = 0; k < 2; k++) begin
+      int target;
+      target = k == 0 ? p : q;
+      words.delete();
+      words.push_back(ref_make_header(1, target, 0, 0, 0));
+      words.push_back(ref_make_header(1, target, 0, 0, 0));
+      stimulus.write_frame(write, target, $urandom_range(15), $urandom_range(255), 2, target, 100 + $urandom_range(9000));
+      words = {words, write};
+      guard_behind_clears(words, k == 0 ? LOAD_GUARD : $urandom_range(LOAD_GUARD + 150, LOAD_GUARD + 1));
+    end
+
+    words.delete();
+    words.push_back(ref_make_header(1, 4, 0, 0, 0));
+    words.push_back(ref_make_header(1, p, 0, 0, 0));
+    stimulus.write_frame(write, 4, $urandom_range(15), $urandom_range(255), 1, 0, 100 + $urandom_range(9000));
+    words = {words, write};
+    guard_behind_clears(words, LOAD_GUARD);
+
+    for (int k = 0; k < 3; k++) begin
+      bit emptied [4];
+      int count;
+      words.delete();
+      emptied = '{0, 0, 0, 0};
+      repeat ($urandom_range(3, 2)) begin
+        int target;
+        target = $urandom_range(4);
+        if ($urandom_range(1) == 0) begin
+          words.push_back(ref_make_header(1, target, 0, 0, 0));
+          for (int t = 0; t < 4; t++)
+            if (target == t || target == 4)
+              emptied[t] = 1'b1;
+        end else begin
+          stimulus.write_frame(write, target, $urandom_range(15), $urandom_range(255), $urandom_range(2, 1),
+                               target < 4 ? target : 0, 100 + $urandom_range(9000));
+          words = {words, write};
+          for (int t = 0; t < 4; t++)
+            if (target == t || target == 4)
+              emptied[t] = 1'b0;
+        end
+      end
+      count = 0;
+      for (int t = 0; t < 4; t++)
+        count += emptied[t];
+      for (int t = 0; t < 4; t++) begin
+        if (count > 1 && t == 0) begin
+          stimulus.write_frame(write, 4, $urandom_range(15), $urandom_range(255), 1, 0, 100 + $urandom_range(9000));
+          words = {words, write};
+        end else if (count == 1 && emptied[t]) begin
+          stimulus.write_frame(write, t, $urandom_range(15), $urandom_range(255), 1, t, 100 + $urandom_range(9000));
+          words = {words, write};
+        end
+      end
+      guard_behind_clears(words, $urandom_range(LOAD_GUARD + 150, LOAD_GUARD));
+    end
   endtask
 
   // R2: rows parked and rout_credit withheld for 500 cycles, broadcast
