@@ -2470,6 +2470,8 @@ module hjp_top_tb;
     long_stall(1);
     cfg_write(1, AGE_LIMIT_OFFSET, 32'd256);
     check_idle("long stall");
+    load_stall(4095, 8192 + 300);
+    check_idle("load stall");
   endtask
 
   // A beat parked in partition 1 through a stall of the rows-out link of more
@@ -2539,6 +2541,94 @@ module hjp_top_tb;
                       shift, left - returned, limit));
     else
       note($sformatf("long stall %0d: the parked beat left %0d cycles after the credits returned", shift, left - returned));
+  endtask
+
+  // A write to partition 1 that pauses between its words keeps beats out of
+  // its hash stage, so its pool fills and the rows-out link of partition 0
+  // stalls with beats parked there. Beats keep arriving at full rate after
+  // the last word, for longer than the bound below. Having waited past
+  // AGE_LIMIT, a beat parked in partition 0 leaves it within 448 cycles of
+  // the last word and each later partition within its AGE_LIMIT + 448.
+  // The rows avoid the buckets of the write.
+  task automatic load_stall(input int age, input int pause);
+    word_t       words [$];
+    row_t        rows [4];
+    int          drop_at [4];
+    int          share [4][4];
+    logic [31:0] headers [$];
+    int          bank;
+    int          bucket;
+    int          backlog;
+    int          stream;
+    int          held;
+    longint      sent_before;
+    longint      first_taken;
+    longint      resumed;
+    longint      limit;
+    longint      worst;
+    logic [31:0] worst_header;
+    drop_at = '{-1, -1, -1, -1};
+    for (int r = 0; r < 4; r++)
+      for (int p = 0; p < 4; p++)
+        share[p][r] = -1;
+    cfg_write(0, AGE_LIMIT_OFFSET, age);
+    u_sink.delay_min = 1;
+    u_sink.delay_max = 1;
+    bank   = $urandom_range(15);
+    bucket = $urandom_range(253);
+    stimulus.avoid_buckets(1, bank, bucket, 2);
+    stimulus.write_frame(words, 1, bank, bucket, 2, 1, 50);
+    limit   = PARK_MARGIN + shadow_age[1] + shadow_age[2] + shadow_age[3] + 3 * PARK_MARGIN + LATENCY_GOAL;
+    backlog = 3 * LINK_CREDITS;
+    stream  = int'(limit + 400) / 2;
+
+    // header and first word, then the pause with beats queued behind it
+    sent_before = u_source.beats_sent;
+    send_frame(words[0:1], 0);
+    first_taken = u_tl.take_cycle[0];
+    note($sformatf("load stall: write to partition 1 paused for %0d cycles, AGE_LIMIT %0d in partition 0", pause, age));
+    for (int b = 0; b < backlog + stream; b++) begin
+      stimulus.latency_rows(drop_at, share, rows);
+      headers.push_back(rows[0][31:0]);
+      u_source.push(stimulus.make_beat(rows, 4'b1111, 1'b0), 4'b1111);
+    end
+    while (now() < first_taken + pause - 1)
+      @(posedge core_clk);
+    note($sformatf("load stall: %0d beats sent, %0d queued before the last word", u_source.beats_sent - sent_before,
+                   u_source.queued()));
+    send_frame(words[2:2], 0);
+    resumed = last_word_taken;
+    stimulus.apply_frame(words);
+    drain("load stall");
+
+    // beats sent before the last word, measured from it
+    held = 0;
+    worst = 0;
+    worst_header = '0;
+    foreach (headers[b]) begin
+      longint sent;
+      longint left;
+      sent = scoreboard.sent_cycle(headers[b]);
+      left = scoreboard.out_cycle(headers[b]);
+      if (sent < 0 || sent >= resumed)
+        continue;
+      held++;
+      if (left < 0 || left - resumed > worst) begin
+        worst = left < 0 ? -1 : left - resumed;
+        worst_header = headers[b];
+      end
+    end
+    if (held < 2 * LINK_CREDITS)
+      error($sformatf("bench: only %0d beats sent before the last word of the paused write", held));
+    if (worst < 0 || worst > limit)
+      error($sformatf("load stall: beat %08h, held in partition 0 or 1 through a %0d-cycle pause of a write to partition 1, left %0d cycles after the last word; having waited past AGE_LIMIT it must leave partition 0 within 448 cycles, each later partition within AGE_LIMIT + 448, limit %0d",
+                      worst_header, pause, worst, limit));
+    else
+      note($sformatf("load stall: %0d beats held through the pause, the last left %0d cycles after the last word, limit %0d",
+                     held, worst, limit));
+    cfg_write(0, AGE_LIMIT_OFFSET, 32'd256);
+    u_sink.delay_max = 8;
+    stimulus.rebuild_pools();
   endtask
 
   // rout_link: credits only after rout_link_up, pulses before ignored, 32 and 64
