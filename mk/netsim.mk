@@ -20,3 +20,20 @@ scan-map-bad: $(NETSIM_CELLS)
 	    $(SCAN_MAP) --partition-netlist $(NETSIM_DIR)/map_bad/partition.v \
 	    --partition-chains $(NETSIM_DIR)/map_bad/partition_chains.tsv \
 	    --top-netlist $(NETSIM_DIR)/map_bad/top.v --top-chains $(NETSIM_DIR)/map_bad/top_chains.tsv
+
+# A core reset that meets an APB read, with the bridge's view of the reset delayed
+# against the register file's. The bench forces a port inside the design, which the
+# sign-off's bench rules forbid, so it runs on its own. The simulator's closing lines
+# start with "- " and are skipped when the last line is judged.
+RESET_RACE_DIR = $(BUILD)/reset_race
+RESET_RACE_JOBS ?= 4
+
+.PHONY: reset-race
+reset-race:
+	@mkdir -p $(RESET_RACE_DIR)
+	verilator --binary --timing -j $(RESET_RACE_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module hjp_top_reset_race_tb --Mdir $(RESET_RACE_DIR)/obj -o hjp_top_reset_race_tb \
+	    -f rtl/hjp_partition.f -f rtl/hjp_top.f -f macros/macros.f tb/cells/*.sv tb/top/hjp_top_reset_race_tb.sv \
+	    > $(RESET_RACE_DIR)/build.log 2>&1 || { tail -n 20 $(RESET_RACE_DIR)/build.log; exit 1; }
+	$(RESET_RACE_DIR)/obj/hjp_top_reset_race_tb +verilator+quiet 2>&1 | tee $(RESET_RACE_DIR)/run.log
+	@test "$$(grep -v '^- ' $(RESET_RACE_DIR)/run.log | tail -n 1)" = "BENCH PASS"
