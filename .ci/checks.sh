@@ -91,6 +91,7 @@ step open_items_bad make open-items-bad
 step targets_bad make check-targets-bad
 step handoff_sdc_bad make handoff-sdc-bad
 step bist_static make bist-static
+step reset_race make reset-race
 step bist_static_bad make bist-static-bad
 step handoff_flat_bad make handoff-flat-bad
 
