@@ -22,7 +22,9 @@ set floorplan(pool_master) fakeram7_64x256
 set floorplan(pool_pattern) {^u_pool\.g_macro\[(\d+)\]\.u_sram\.u_macro$}
 set floorplan(pool_west) {1 3 5}
 set floorplan(pool_east) {0 2 4}
-set floorplan(pool_channel) 16.0
+# The channel takes every pool macro's pins from both columns, and at 16 um the global
+# routes overflowed at its south mouth once the pool's logic grew by its age counts (runs/r22).
+set floorplan(pool_channel) 18.0
 set floorplan(pool_gap) 2.0
 # The south mouth of the pool channel, where the first routed partition kept its router
 # markers (runs/r06), is kept free of cells by global placement: the area in um below and
