@@ -57,9 +57,12 @@ ci:
 	bash .ci/checks.sh
 
 # Hold a routed level to no router marker, antenna fault or unrouted net, and no negative
-# slack that the pending list leaves out, as the ECO stage, the last that routes, leaves it
+# slack that the pending list leaves out, as the last stage that routes it leaves it
+LAST_ROUTE_hjp_partition := eco
+LAST_ROUTE_hjp_top := route
+
 check-route-%:
-	python3 scripts/check_route.py --level $* --route $(BUILD)/$*/eco/reports/route.rpt \
+	python3 scripts/check_route.py --level $* --route $(BUILD)/$*/$(LAST_ROUTE_$*)/reports/route.rpt \
 	    --slack $(BUILD)/$*/final/reports/slack.rpt
 
 # Hold a level's target checks to the pending list: a target that fails must stand there
