@@ -275,7 +275,10 @@ p + 0x10    FLUSH_CYCLES     RW    8          7:0 cycles before a partial beat
   legal, but it makes most beats pass through the row buffer's macros and
   lowers throughput towards 0.5 beats per cycle. While the next receiver
   returns its credits at full rate and no load is running, a parked beat
-  waits at most ``AGE_LIMIT + 448`` cycles.
+  waits at most ``AGE_LIMIT + 448`` cycles. Cycles in which the next
+  receiver holds back its credits are not counted, so a beat that has
+  already waited ``AGE_LIMIT`` cycles when such a stall ends leaves within
+  448 cycles of the credits' return, however long the stall.
 
 APB timing
 ~~~~~~~~~~
