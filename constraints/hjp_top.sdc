@@ -186,9 +186,9 @@ if {$mode eq "shift"} {
 # The request, the acknowledge and the bridge's view of the core reset reach
 # the other domain through two-stage synchronizers, so only their first
 # stage is bounded, by one core period.
-# The pattern takes the data pins of the one-bit synchronizers' first stage
-# and leaves out the reset synchronizers, whose D carries the scan path.
-set sync_inputs [get_pins {*_sync.meta$*/D}]
+# The core reset's synchronizer in the bridge takes its bound with the
+# resets above, since its input is a port.
+set sync_inputs [get_pins {u_regfile.u_request_sync.meta$*/D u_apb_bridge.u_ack_sync.meta$*/D}]
 set_max_delay -ignore_clock_latency 714 -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
