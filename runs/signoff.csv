@@ -1,18 +1,18 @@
 name,figure,value
 hjp_partition,bench_latency_cycles,12
 hjp_partition,bench_rows_per_lane_cycle,0.942
-hjp_partition,cell_area_um2,15665.6
-hjp_partition,core_area_um2,75779.4
-hjp_partition,die_area_um2,76980.7
+hjp_partition,cell_area_um2,15354
+hjp_partition,core_area_um2,75792.7
+hjp_partition,die_area_um2,76994.1
 hjp_partition,excepted_endpoints,0
 hjp_partition,exceptions,6
-hjp_partition,hold_slack_ns,0.005572
+hjp_partition,hold_slack_ns,0.006073
 hjp_partition,period_ns,0.714
-hjp_partition,power_mw,202.48
-hjp_partition,setup_slack_ns,0.020134
-hjp_partition,synth_cells,72925
-hjp_partition,timed_endpoints,173523
-hjp_partition,wire_length_um,1.50373e+06
+hjp_partition,power_mw,200.623
+hjp_partition,setup_slack_ns,0.008956
+hjp_partition,synth_cells,72709
+hjp_partition,timed_endpoints,173697
+hjp_partition,wire_length_um,1.5193e+06
 hjp_top,bench_bist_cycles,2586
 hjp_top,bench_latency_cycles,56
 hjp_top,bench_rows_per_lane_cycle,0.945
