@@ -226,7 +226,9 @@ passes in the sign-off's bench check at both levels.
      - runs/r13 (spread measured); runs/r18: port skew at SS 53.3 ps on
        r18g; runs/r20: 29.3 ps at SS against 35.7 at sign-off on r20h
        (PASS), with the register spread at 71.6 ps routed and 12,684 hold
-       cells in the route stage, which put utilization at 63.08% (pending).
+       cells in the route stage, which put utilization at 63.08%; runs/r22:
+       33.8 ps at SS on r22c (PASS) with 10,358 hold cells, and
+       utilization at 62.65%, within its target.
      - open
    * - C3
      - Port paths: the partition's budgets disagreed with the top's
