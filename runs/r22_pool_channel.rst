@@ -99,5 +99,8 @@ their limits than on r20h (1.9 ps and 0.07 points of margin).
 
 Two mutants of the new draw survived: 3, ``u_append.collect`` stuck at 1
 in the append stage, and 25, the load controller's buffer push stuck off.
-The draw moved with the RTL; both were answered in the bench afterwards
-(see below).
+The draw moved with the RTL. Neither can change an output of the
+partition (a beat's later write in the append stage always overwrites the
+first, and the load controller's buffer is never filled), which formal
+proofs on the RTL confirmed; the argument stands in
+``tb/partition/README.rst``.
