@@ -1349,6 +1349,8 @@ module hjp_top_tb;
     exact_age(0, 21, 160);
     exact_age(0, 30, 160);
     cfg_write(0, AGE_LIMIT_OFFSET, 32'd256);
+    exact_age(1, 27, 160, 4, 8);
+    cfg_write(1, AGE_LIMIT_OFFSET, 32'd256);
     exact_age(2, 25, 160);
     cfg_write(2, AGE_LIMIT_OFFSET, 32'd256);
     check_idle("exact AGE_LIMIT");
@@ -1364,7 +1366,15 @@ module hjp_top_tb;
   // one bank there and replays for two cycles, which holds the second beat
   // in the issue stage, so both leave two cycles late and the third beat is
   // parked.
-  task automatic exact_age(input int p, input int age, input int stream);
+  //
+  // Outside partition 0, beat crowd_again (when not negative) is crowded the
+  // same way and parks a second beat behind the first, and one arrival slot
+  // is left empty before beat gap_at. The oldest parked beat enters in the
+  // empty slot whatever its age, and the next one is read into the head in
+  // that slot, one cycle out of step with every other read of the stream.
+  // From there it must still wait its AGE_LIMIT cycles.
+  task automatic exact_age(input int p, input int age, input int stream,
+                           input int crowd_again = -1, input int gap_at = -1);
     logic [31:0] headers [$];
     longint      arrival [$];
     longint      expected [$];
@@ -1372,7 +1382,11 @@ module hjp_top_tb;
     longint      base;
     int          displaced;
     int          crowded;
-    note($sformatf("AGE_LIMIT %0d in partition %0d, one parked beat ahead of %0d streamed beats", age, p, stream));
+    if (crowd_again < 0)
+      note($sformatf("AGE_LIMIT %0d in partition %0d, one parked beat ahead of %0d streamed beats", age, p, stream));
+    else
+      note($sformatf("AGE_LIMIT %0d in partition %0d, two parked beats ahead of %0d streamed beats with one empty slot",
+                     age, p, stream));
     cfg_write(p, AGE_LIMIT_OFFSET, 32'(age));
     base = u_source.beats_sent;
     crowded = $urandom_range(15);
@@ -1389,11 +1403,23 @@ module hjp_top_tb;
         rows[r] = stimulus.random_row();
         for (int field = 0; field < 4; field++)
           rows[r][32 + 32 * field +: 32] = key;
-        if (p != 0 && b == 0)
+        if (p != 0 && (b == 0 || b == crowd_again))
           rows[r][32 + 32 * p +: 32] = stimulus.pool_key_in_bank(0, crowded);
       end
       headers.push_back(rows[0][31:0]);
+
+      // skip one arrival slot
+      if (b == gap_at) begin
+        while (u_source.beats_sent < base + b)
+          @(posedge core_clk);
+        u_source.spacing = 4;
+      end
       u_source.push(stimulus.make_beat(rows, 4'b1111, 1'b0), 4'b1111);
+      if (b == gap_at) begin
+        while (u_source.beats_sent < base + b + 1)
+          @(posedge core_clk);
+        u_source.spacing = 2;
+      end
       if (p == 0 && b == 2) begin
         while (u_source.beats_sent < base + 3)
           @(posedge core_clk);
@@ -1410,6 +1436,8 @@ module hjp_top_tb;
     for (int b = 0; b < headers.size(); b++) begin
       longint slot;
       slot = p == 0 ? (b == 0 ? arrival[0] : arrival[0] + 2 * (b - 1)) : arrival[0] + 2 * b;
+      if (gap_at >= 0 && b >= gap_at)
+        slot += 2;
       if (!(p == 0 && b == 1) && arrival[b] != slot) begin
         error($sformatf("bench: age: beat %0d sent at %0d, not in its slot at %0d", b, arrival[b], slot));
         return;
@@ -1424,6 +1452,30 @@ module hjp_top_tb;
     parked.push_back(p == 0 ? 1 : 2);
     displaced = 0;
     for (int b = p == 0 ? 2 : 3; b < headers.size(); b++) begin
+      if (b == gap_at && parked.size() != 0)
+        expected[parked.pop_front()] = arrival[b] - 2 + TOP_LATENCY;
+
+      // the second crowded beat and the one it holds leave late, the next is
+      // parked, and the beat already in the head takes the cycle that the
+      // replay frees before the slot after that
+      if (crowd_again >= 0 && b >= crowd_again && b <= crowd_again + 3) begin
+        if (parked.size() != 0 && arrival[b] - arrival[parked[0]] >= age) begin
+          error($sformatf("bench: age: the parked beat ages in the slot of beat %0d, next to the crowded one", b));
+          return;
+        end
+        if (b < crowd_again + 2) begin
+          expected[b] = arrival[b] + TOP_LATENCY + 2;
+        end else if (b == crowd_again + 2) begin
+          parked.push_back(b);
+        end else if (parked.size() > 1) begin
+          expected[parked.pop_front()] = arrival[b] + TOP_LATENCY;
+          parked.push_back(b);
+        end else begin
+          expected[b] = arrival[b] + TOP_LATENCY;
+        end
+        continue;
+      end
+
       if (parked.size() != 0 && arrival[b] - arrival[parked[0]] >= age) begin
         expected[parked[0]] = arrival[b] + TOP_LATENCY;
         void'(parked.pop_front());
