@@ -2062,6 +2062,8 @@ module hjp_top_tb;
     drain("after clear of partition 1");
     for (int p = 0; p < 4; p++)
       park_during_load(p);
+    for (int p = 0; p < 4; p++)
+      park_full_beats(p);
 
     // the guard edge behind a clear, for all partitions and for one
     load_guard_edge(4);
@@ -2087,16 +2089,11 @@ module hjp_top_tb;
     check_idle("tableload");
   endtask
 
-  // Beats of every mask park in partition p behind a 400-word write to a
-  // bank that no row probes there, and must leave with their own masks. The
-  // partitions before p flush partial beats at once, so that each beat
-  // reaches p with the mask it was sent with. Two rounds of 56 beats cover
-  // every pool entry.
-  task automatic park_during_load(input int p);
-    word_t       words [$];
-    int          keys_in [16];
-    int          bank;
-    logic [31:0] flush [4];
+  // Choose a bank of partition p that no row will probe there: one without
+  // loaded keys if there is one, and drop its keys from the pool otherwise.
+  function automatic int quiet_bank(int p);
+    int keys_in [16];
+    int bank;
     for (int i = 0; i < stimulus.pool_size(p); i++) begin
       int b;
       int k;
@@ -2108,6 +2105,19 @@ module hjp_top_tb;
       if (keys_in[b] == 0)
         bank = b;
     stimulus.avoid_buckets(p, bank, 0, 256);
+    return bank;
+  endfunction
+
+  // Beats of every mask park in partition p behind a 400-word write to a
+  // bank that no row probes there, and must leave with their own masks. The
+  // partitions before p flush partial beats at once, so that each beat
+  // reaches p with the mask it was sent with. Two rounds of 56 beats cover
+  // every pool entry.
+  task automatic park_during_load(input int p);
+    word_t       words [$];
+    int          bank;
+    logic [31:0] flush [4];
+    bank = quiet_bank(p);
     for (int q = 0; q < p; q++) begin
       flush[q] = shadow_of(q, FLUSH_OFFSET);
       cfg_write(q, FLUSH_OFFSET, 32'd0);
@@ -2135,6 +2145,93 @@ module hjp_top_tb;
       join
       stimulus.apply_frame(words);
       drain($sformatf("beats parked behind a write to partition %0d", p));
+    end
+    for (int q = 0; q < p; q++)
+      cfg_write(q, FLUSH_OFFSET, flush[q]);
+    stimulus.rebuild_pools();
+  endtask
+
+  // Rounds of full beats, each closed by a beat of one to three rows, park in
+  // partition p behind a write of a whole bank, and every row must come out.
+  // A pool entry that took the mask of a later beat would drop rows of a
+  // full beat. The partitions before p hold partial beats for FLUSH_CYCLES
+  // 255, so that full beats reach p whole and the closing beat reaches it
+  // alone. The pool pointers start where earlier traffic left them, and
+  // three rounds of 40 beats give every entry a full beat with a shorter one
+  // parked behind it in at least one round, even when a few beats of a round
+  // pass unparked.
+  task automatic park_full_beats(input int p);
+    word_t       words [$];
+    int          bank;
+    logic [31:0] flush [4];
+    bank = quiet_bank(p);
+    for (int q = 0; q < p; q++) begin
+      flush[q] = shadow_of(q, FLUSH_OFFSET);
+      cfg_write(q, FLUSH_OFFSET, 32'd255);
+    end
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] headers [$];
+      logic [3:0]  closing;
+      longint      start;
+      longint      first_out;
+      int          missing;
+      closing = 4'((1 << (round + 1)) - 1);
+      stimulus.write_frame(words, p, bank, 0, 256, p, 13 + 2 * round);
+      note($sformatf("partition %0d: 39 full beats and one of mask %b parked behind a write of %0d words",
+                     p, closing, words.size() - 1));
+      fork
+        send_frame(words, 0);
+        begin
+          repeat (20) @(posedge core_clk);
+          u_source.spacing = 2;
+          for (int beat = 0; beat < 40; beat++) begin
+            row_t rows [4];
+            logic [3:0] mask;
+            mask = beat == 39 ? closing : 4'b1111;
+            for (int r = 0; r < 4; r++) begin
+              rows[r] = stimulus.make_row(-1);
+              if (mask[r])
+                headers.push_back(rows[r][31:0]);
+            end
+            u_source.push(stimulus.make_beat(rows, mask, 1'b0), mask);
+          end
+          while (u_source.queued() != 0)
+            @(posedge core_clk);
+          u_source.spacing = 1;
+        end
+      join
+      stimulus.apply_frame(words);
+
+      // wait for every row of the round
+      start = now();
+      do begin
+        repeat (16) @(posedge core_clk);
+        missing = 0;
+        foreach (headers[i])
+          if (!scoreboard.seen(headers[i]))
+            missing++;
+      end while (missing != 0 && now() - start < 1000);
+      if (missing != 0) begin
+        foreach (headers[i])
+          if (!scoreboard.seen(headers[i])) begin
+            error($sformatf("partition %0d, round %0d: %0d of %0d rows parked behind the write never came, first %08h",
+                            p, round, missing, headers.size(), headers[i]));
+            break;
+          end
+        scoreboard.forget_pending();
+      end
+
+      // the case holds only if the beats waited for the write
+      first_out = -1;
+      foreach (headers[i]) begin
+        longint out;
+        out = scoreboard.out_cycle(headers[i]);
+        if (out >= 0 && (first_out < 0 || out < first_out))
+          first_out = out;
+      end
+      if (first_out >= 0 && first_out <= last_word_taken)
+        error($sformatf("bench: partition %0d, round %0d: a row left at %0d, before the last word at %0d",
+                        p, round, first_out, last_word_taken));
     end
     for (int q = 0; q < p; q++)
       cfg_write(q, FLUSH_OFFSET, flush[q]);
