@@ -26,6 +26,7 @@ r19  hjp_top        routed       +9.6       0         +13.6   0         0     on
 r20  hjp_partition  sign-off     +20.1      0         +5.6    0         0     port skew, PASS
 r21  hjp_top        sign-off     +3.6       0         +13.4   0         0     whole, PASS
 r22  hjp_partition  sign-off     +9.0       0         +6.1    0         0     pool channel, PASS
+r23  hjp_top        sign-off     +9.9       0         +2.4    0         0     whole, PASS
 ==== ============== ============ ========== ========= ======= ========= ===== ===============
 
 Timing is at SS with ideal clocks and placement wire estimates, 21 ps of
@@ -56,4 +57,6 @@ PASS), and r21 the top's sign-off slack of its recorded whole run on layout r21c
 whose routing stage checks the routed repair on OpenROAD's extraction
 (SIGNOFF PASS). Run r22 gives the partition's sign-off slack of its recorded
 whole run on layout r22c, built from the RTL with the mended row pool and
-compactor and a pool channel of 18 um (SIGNOFF PASS).
+compactor and a pool channel of 18 um (SIGNOFF PASS), and r23 the top's
+sign-off slack of its recorded whole run on layout r23b, built from the RTL
+with the mended load distributor and APB bridge (SIGNOFF PASS).
