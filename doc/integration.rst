@@ -37,8 +37,8 @@ Ports of ``hjp_top``               Connect to
 
 Both levels are signed off. The figures below come from the runs named
 beside them (recorded in ``runs/``) and from ``runs/signoff.csv``, which
-holds the last whole sign-off of each level: run r20 (layout r20h) for
-``hjp_partition`` and run r21 (layout r21c) for ``hjp_top``, both SIGNOFF
+holds the last whole sign-off of each level: run r22 (layout r22c) for
+``hjp_partition`` and run r23 (layout r23b) for ``hjp_top``, both SIGNOFF
 PASS. The hand-off carries these layouts.
 
 Clocks
@@ -166,7 +166,7 @@ tester's pins to the west.
 The keep-out at x 315.144 to 360.144 and y 0 to 60, on the south edge across
 the end of the spine, is reserved for the chip's thermal and process
 monitor at the engine's hot spot. The subsystem puts no cells and no routing
-on M1 to M7 there (checked on the final layout of run r21), and its
+on M1 to M7 there (checked on the final layout of run r23), and its
 abstract has no obstruction there on those layers. Reach the monitor from
 the south edge. The subsystem's M8 and M9 grid passes over it.
 
@@ -182,16 +182,17 @@ its power pins on M6, joined by the top's M7 straps.
 =================================== ============ ==============================
 Level                               Power        Source
 =================================== ============ ==============================
-``hjp_partition``, one copy         202.5 mW     Sign-off power check, run r20
-``hjp_top``, four partitions        857.6 mW     Sign-off power check, run r21
+``hjp_partition``, one copy         200.6 mW     Sign-off power check, run r22
+``hjp_top``, four partitions        850.0 mW     Sign-off power check, run r23
 included
 SRAMs of one partition              47 mW        16 x 2.0 + 6 x 2.5 mW
 =================================== ============ ==============================
 
 The static IR drop budget is 3% per rail at the typical corner, 1% inside a
 partition and 2% at the top, and the chip's own drop comes on top of it.
-The partition reads 0.61% on ``VDD`` and 0.58% on ``VSS`` (run r20), and
-the top 1.33% on ``VDD`` and 1.31% on ``VSS`` (run r21), 1.93% in all.
+The partition reads 0.48% on ``VDD`` and 0.93% on ``VSS`` (run r22), and
+the top 1.79% on ``VDD`` and 1.87% on ``VSS`` (run r23), 2.80% in all on
+``VSS``.
 
 Scan and BIST
 -------------
@@ -203,8 +204,8 @@ For scan shift, drive ``scan_en`` and ``test_mode`` high and both clocks at
 10 ns. ``test_mode`` opens every clock gate and bypasses every reset
 synchronizer. The subsystem has 84 chains between ``scan_in`` and
 ``scan_out``. Chain *i* of partition *p* is chain *18p + i* at the top
-(18 chains of 1,458 or 1,459 flip-flops in each partition), chains 72 to 82
-belong to the top's core domain (1,430 or 1,431), and chain 83 holds the 90
+(18 chains of 1,460 or 1,461 flip-flops in each partition), chains 72 to 82
+belong to the top's core domain (1,432 or 1,433), and chain 83 holds the 90
 flip-flops of the APB domain and shifts on ``apb_pclk``. Every stage has
 only an inverted output, so a chain of odd length returns the complement of
 the bits shifted in. The scan chain map of the hand-off gives the order,
@@ -226,19 +227,19 @@ Timing
 ================================== ============ ================= ======
 Figure                             Limit        Measured          Run
 ================================== ============ ================= ======
-Partition setup at SS              WNS >= 0     +20.1 ps          r20
-Partition hold at FF               WNS >= 0     +5.6 ps           r20
-Top setup at SS                    WNS >= 0     +3.6 ps           r21
-Top hold at FF                     WNS >= 0     +13.4 ps          r21
-Flat setup at SS, func             WNS >= 0     +8.4 ps (1)       r21
-Flat hold at FF, shift             WNS >= 0     -1.8 ps (1)       r21
+Partition setup at SS              WNS >= 0     +9.0 ps           r22
+Partition hold at FF               WNS >= 0     +6.1 ps           r22
+Top setup at SS                    WNS >= 0     +9.9 ps           r23
+Top hold at FF                     WNS >= 0     +2.4 ps           r23
+Flat setup at SS, func             WNS >= 0     +11.9 ps (1)      r23
+Flat hold at FF, shift             WNS >= 0     -8.7 ps (1)       r23
 ================================== ============ ================= ======
 
-(1) On sign-off's extraction of both levels; on the flow's, +5.2 ps and
-+1.5 ps. The hold miss lies on one of the top's own input paths
-(``tl_data[40]`` into the load distributor's skid register), which the top
-meets alone by +14.2 ps: the flat run counts its least input delay from the
-register nearest the flat design's mean arrival (run r21).
+(1) On the flow's extraction of both levels; sign-off's extraction was not
+run flat on these layouts. The hold miss lies on the top's own ``tl_data``
+input paths into the load distributor's port register and frame tracker,
+which the top meets alone by +9.1 ps: the flat run counts their least input
+delay from the register nearest the flat design's mean arrival (run r23).
 
 Estimates
 ~~~~~~~~~
