@@ -177,7 +177,9 @@ passes in the sign-off's bench check at both levels.
      - The top's IR run with each partition's power: 1.85% and 1.96% on the
        grid of runs/r14 with the r10 partition's 202 mW each; runs/r21:
        1.33% on VDD and 1.31% on VSS on r21c, with the recorded 202.5 mW of
-       the r20h partition in each copy (857.6 mW for the subsystem).
+       the r20h partition in each copy (857.6 mW for the subsystem);
+       runs/r23: 1.79% and 1.87% on r23b with the r22c partition's 200.6 mW
+       (850.0 mW).
      - closed
    * - R15
      - Without a stated rows-out credit count, an aggregation unit that
@@ -250,7 +252,11 @@ passes in the sign-off's bench check at both levels.
        r20h and r21c meets setup (+5.2 ps) and hold (+1.5 ps in shift) on
        the flow's extraction, but misses hold in shift by 1.8 ps on
        sign-off's (``tl_data[40]`` into the load distributor's skid
-       register, pending), which the top meets alone.
+       register), which the top meets alone; runs/r22 and r23: partition
+       +9.0 ps and +6.1 ps (r22c), top +9.9 ps and +2.4 ps (r23b); flat
+       timing on the flow's extraction misses hold in shift by 8.7 ps on
+       ``tl_data`` into the load distributor's port registers (pending),
+       which the top meets alone by 9.1 ps.
      - open
    * - C4
      - Scan enable slew, 595 ps on four pins, unrepaired under case
@@ -284,7 +290,8 @@ passes in the sign-off's bench check at both levels.
        clears and was stopped; runs/r18: strap pairs at the row ends beside
        macros, partition 0.61% and 0.63% at sign-off (r18g); runs/r20 and
        r21: partition 0.61% and 0.58% (r20h), top 1.33% and 1.31% (r21c),
-       1.93% in all against 3%.
+       1.93% in all against 3%; runs/r22 and r23: partition 0.48% and 0.93%
+       (r22c), top 1.79% and 1.87% (r23b), 2.80% in all.
      - closed
    * - C7
      - The top read a stale partition record.
