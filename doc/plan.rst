@@ -365,7 +365,15 @@ A write takes one data word a cycle. A clear writes zeros to all 16 banks
 at once in 256 cycles. The top passes a frame only to the partitions that
 its header names, and a frame to all partitions reaches all four in the same
 cycle. The distributor therefore holds each word until every named
-partition is ready.
+partition is ready. It also takes no word at ``tl_`` from the cycle after it
+takes a clear's header until every partition that the clear names has
+finished it, which it sees as the partition's ``tl_ready`` rising again once
+the clear has left the distributor's stages. When the last word of any frame
+is taken, no clear is then waiting or running ahead of it in a partition, so
+the frame starts after at most the few words and drains ahead of it, well inside
+the interface's 300 cycles. Headers are told from data words at the port
+register's input as well as at the decode, because the port's ready is
+registered and must fall in the cycle after a clear is taken.
 
 Compactor
 ---------
