@@ -55,3 +55,9 @@ sign-off and flat timing. A fresh clone of commit c85036b, alone on the
 machine, passed all 38 in about 36 minutes; its longest steps were the
 top's mutants (1,035 s, beside the layouts) and the partition's layout
 (842 s).
+
+A fresh clone of commit 7b99570 (the flow of r22c and r23b, with the reset
+race bench as a new step) ran all 39 steps and passed them in about 31
+minutes with an empty HOME, beside the last hour of the top's whole
+sign-off. Its longest steps were the top's mutants (1,018 s, beside the
+layouts) and the partition's layout (785 s).
