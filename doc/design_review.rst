@@ -254,9 +254,10 @@ passes in the sign-off's bench check at both levels.
        sign-off's (``tl_data[40]`` into the load distributor's skid
        register), which the top meets alone; runs/r22 and r23: partition
        +9.0 ps and +6.1 ps (r22c), top +9.9 ps and +2.4 ps (r23b); flat
-       timing on the flow's extraction misses hold in shift by 8.7 ps on
-       ``tl_data`` into the load distributor's port registers (pending),
-       which the top meets alone by 9.1 ps.
+       timing misses hold on the top's ``rin_data`` and ``tl_data`` input
+       paths (-8.7 ps in shift on the flow's extraction, -15.3 ps in shift
+       and -9.8 ps in func on sign-off's, pending), which the top meets
+       alone.
      - open
    * - C4
      - Scan enable slew, 595 ps on four pins, unrepaired under case

@@ -233,13 +233,16 @@ Top setup at SS                    WNS >= 0     +9.9 ps           r23
 Top hold at FF                     WNS >= 0     +2.4 ps           r23
 Flat setup at SS, func             WNS >= 0     +11.9 ps (1)      r23
 Flat hold at FF, shift             WNS >= 0     -8.7 ps (1)       r23
+Flat hold at FF, func              WNS >= 0     +0.4 ps (1)       r23
 ================================== ============ ================= ======
 
-(1) On the flow's extraction of both levels; sign-off's extraction was not
-run flat on these layouts. The hold miss lies on the top's own ``tl_data``
-input paths into the load distributor's port register and frame tracker,
-which the top meets alone by +9.1 ps: the flat run counts their least input
-delay from the register nearest the flat design's mean arrival (run r23).
+(1) On the flow's extraction of both levels. On sign-off's extraction flat
+hold reads -15.3 ps in shift and -9.8 ps in func, and flat setup +9.5 ps.
+The hold misses lie on the top's own input paths, ``rin_data`` into the row
+input register and ``tl_data`` into the load distributor, which the top
+meets alone: the flat run counts their least input delay from the register
+nearest the flat design's mean arrival (run r23). Treat the least input
+delays of ``rin_data`` and ``tl_data`` as unconfirmed until these close.
 
 Estimates
 ~~~~~~~~~

@@ -87,7 +87,7 @@ Flat timing
 All eighteen flat sessions ran on the flow's extraction of r22c and r23b
 (``make flat-timing``, 43 minutes beside the whole runs). Setup meets (+11.9
 ps at SS), and hold meets in func and bist (+0.4 ps at FF), but hold at FF
-in shift misses by 8.7 ps on 30 endpoints (-159.3 ps in all)::
+in shift misses by 8.7 ps (-159.3 ps in all)::
 
     fast   shift  hold   whole design                     -8.7        6.8      -15.5
     fast   shift  hold   top endpoints                    -8.7        9.1      -17.8
@@ -98,5 +98,26 @@ its new frame tracker (``u_load_dist.u_port.down_data[67]`` at -8.7 ps,
 the top meets alone (+9.1 ps in shift). The flat run counts the least input
 delay from the register nearest the flat design's mean arrival, and these
 registers sit early on the tree. On r21c the same class of path read +1.5
-ps on the flow's extraction. The miss stays pending; sign-off's extraction
-was not run flat on these layouts.
+ps on the flow's extraction.
+
+The flat func and shift sessions at FF and the func session at SS ran again
+on sign-off's own SPEF files of both levels (``FLAT_DIR=build/flat_signoff_rc``
+with ``FLAT_PART_SPEF_fast``, ``FLAT_TOP_SPEF_fast`` and their slow
+counterparts pointing at the whole runs' ``parasitics`` folders):
+
+========================= ============= ============= ==============
+Flat, sign-off's wires    Worst         In all        Top alone
+========================= ============= ============= ==============
+Hold at FF, shift         -15.3 ps      -1,139.3 ps   +4.9 ps
+Hold at FF, func          -9.8 ps       -1,114.0 ps   +2.4 ps
+Setup at SS, func         +9.5 ps       0             +9.9 ps
+========================= ============= ============= ==============
+
+In func the listed misses are ``rin_data`` into the row input register
+(``u_rin_port.down_data[804]`` at -9.8 ps, 26 of the 30 listed) and
+``tl_data`` into the load distributor. The misses stay pending. They are
+input paths whose least delay the flat run counts from another clock
+arrival than the top's budgets do, so the top's routing stage, which holds
+these inputs between a setup margin and a hold aim, cannot see them; a fix
+needs the input budgets of the plan's Port budgets section set against the
+flat arrivals.
