@@ -36,13 +36,50 @@ set libs [concat $kit(libs,$corner) $kit(macro_libs)]
 if {$scope eq "top"} {
     lappend libs [input FLAT_PART_LIB]
 }
+# The kit's clock gates give the clock's falling edge at GCLK a condition, ENA or SE,
+# and the timer then drops their unconditional arc. Where case analysis holds SE at 1,
+# as test_mode does in shift, no rising edge passes a gate, and the registers behind it
+# would be left untimed and out of the mean clock arrival that the port budgets count
+# from. The sessions read copies of the sequential views without that condition.
+proc open_clock_gates {lib} {
+    global out
+    set in [open $lib]
+    set text [read $in]
+    close $in
+    if {![regexp {cell \(ICG} $text]} {
+        return $lib
+    }
+    set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+        $text {\1} text]
+    if {!$count} {
+        error "flat: $lib holds clock gates, but none of their falling arcs has the condition that is taken out"
+    }
+    file mkdir $out/liberty
+    set copy $out/liberty/[file tail $lib]
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    return $copy
+}
+
+set gates 0
 foreach lib $libs {
     if {![file isfile $lib]} {
         error "flat: no Liberty file $lib"
     }
+    if {[file extension $lib] eq ".lib"} {
+        set view [open_clock_gates $lib]
+        if {$view ne $lib} {
+            incr gates
+        }
+        set lib $view
+    }
     read_liberty $lib
 }
-progress "[llength $libs] Liberty files read"
+if {!$gates} {
+    error "flat: no Liberty file holds the clock gates"
+}
+progress "[llength $libs] Liberty files read, $gates with open clock gates"
 
 # read and link the netlists
 if {$scope eq "partition"} {
