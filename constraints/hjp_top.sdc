@@ -68,11 +68,26 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
+# The integrator times the subsystem's ports against the mean arrival at all
+# of its registers, the partitions' among them, and nine registers in ten are
+# the partitions'. This level counts from its own registers alone, since a
+# partition is a timing view here, and the partitions' registers are clocked
+# a few ps before the top's: flat timing of run r23 counted the core clock's
+# inputs from a register 12.2 ps earlier at FF than this level does. The flow
+# therefore gives those inputs 20 ps less of least delay, so that hold
+# repair pads them for the flat design's arrival too. Sign-off's modes keep
+# the budget of 0.
+if {$mode eq "flow"} {
+    set core_in_min -20
+} else {
+    set core_in_min 0
+}
+
 # Rows in and table load, north edge
 set north_in [get_ports {rin_data[*] rin_mask[*] rin_valid tl_data[*] tl_valid}]
 set north_out [get_ports {rin_credit tl_ready}]
 set_input_delay {*}$core_outside -max 320 $north_in
-set_input_delay {*}$core_outside -min 0 $north_in
+set_input_delay {*}$core_outside -min $core_in_min $north_in
 set_output_delay {*}$core_outside -max 285 $north_out
 set_output_delay {*}$core_outside -min 0 $north_out
 
@@ -80,7 +95,7 @@ set_output_delay {*}$core_outside -min 0 $north_out
 set south_in [get_ports rout_credit]
 set south_out [get_ports {rout_data[*] rout_mask[*] rout_valid rout_link_up}]
 set_input_delay {*}$core_outside -max 320 $south_in
-set_input_delay {*}$core_outside -min 0 $south_in
+set_input_delay {*}$core_outside -min $core_in_min $south_in
 set_output_delay {*}$core_outside -max 285 $south_out
 set_output_delay {*}$core_outside -min 0 $south_out
 
@@ -104,7 +119,7 @@ if {$mode eq "shift"} {
     set test_out_max 285
 }
 set_input_delay {*}$core_outside -max $test_in_max [get_ports bist_start]
-set_input_delay {*}$core_outside -min 0 [get_ports bist_start]
+set_input_delay {*}$core_outside -min $core_in_min [get_ports bist_start]
 set_output_delay {*}$core_outside -max $test_out_max [get_ports {bist_done bist_fail}]
 set_output_delay {*}$core_outside -min 0 [get_ports {bist_done bist_fail}]
 
@@ -130,7 +145,7 @@ set core_scan_out [get_ports $core_scan_out]
 set apb_scan_in [get_ports "scan_in\[$apb_chain\]"]
 set apb_scan_out [get_ports "scan_out\[$apb_chain\]"]
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_input_delay {*}$core_outside -min $core_in_min $core_scan_in
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$apb_outside -max $scan_budget $apb_scan_in
@@ -138,7 +153,7 @@ set_input_delay {*}$apb_outside -min 0 $apb_scan_in
 set_output_delay {*}$apb_outside -max $scan_budget $apb_scan_out
 set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min $core_in_min [get_ports {scan_en test_mode}]
 
 # In the flow scan_en and test_mode are free but only ever switch for shift,
 # so their paths are bounded by the shift period less the tester's 2 ns
@@ -165,13 +180,13 @@ if {$mode ne "shift"} {
 # registers, and the tester times them like the scan inputs.
 if {$mode eq "shift"} {
     set_input_delay {*}$core_outside -max 2000 [get_ports core_rst_n]
-    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$core_outside -min $core_in_min [get_ports core_rst_n]
     set_input_delay {*}$apb_outside -max 2000 -add_delay [get_ports {core_rst_n apb_presetn}]
     set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports {core_rst_n apb_presetn}]
 } elseif {$mode eq "flow"} {
     # The flow repairs the resets' hold and removal as shift times them,
     # and keeps the other modes' bound on their late paths.
-    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$core_outside -min $core_in_min [get_ports core_rst_n]
     set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports {core_rst_n apb_presetn}]
     set_max_delay -ignore_clock_latency 2000 -from [get_ports {core_rst_n apb_presetn}] \
         -to [get_pins {*_rst_sync.*/RESETN u_apb_bridge.u_core_sync.meta$*/D}]
