@@ -114,7 +114,7 @@ flat-timing-bad: $(FLAT_ESTIMATE_TARGET)
 # Port budgets of the partition as the top's routed layout gives them, at the fast corner
 # for hold and the slow one for setup, in func
 FLAT_PART_CLOCKS ?= $(FLAT_PART_FINAL)/reports/clock_tree.rpt
-flat_part_mean = $$(awk '$$1 == "$(1)" {print $$4}' $(FLAT_PART_CLOCKS))
+flat_part_mean = $$(awk '$$1 == "$(1)" {print $$4; exit}' $(FLAT_PART_CLOCKS))
 
 .PHONY: port-budgets
 port-budgets:
