@@ -69,16 +69,17 @@ set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
 # The integrator times the subsystem's ports against the mean arrival at all
-# of its registers, the partitions' among them, and nine registers in ten are
-# the partitions'. This level counts from its own registers alone, since a
-# partition is a timing view here, and the partitions' registers are clocked
-# a few ps before the top's: flat timing of run r23 counted the core clock's
-# inputs from a register 12.2 ps earlier at FF than this level does. The flow
-# therefore gives those inputs 20 ps less of least delay, so that hold
-# repair pads them for the flat design's arrival too. Sign-off's modes keep
-# the budget of 0.
+# of its registers, and nine registers in ten are the partitions', which this
+# level sees only as timing views. The flow clocks the partitions' registers
+# near the top's own, but the reference register of flat timing still comes
+# a few ps early, since a partition's registers spread wider between early
+# and late arrival: on r22c and r23b it came 12.2 ps before this level's at
+# FF, 7.9 ps of it from the partitions' registers coming early. The flow
+# therefore gives the core clock's inputs 12 ps less of least delay, so that
+# hold repair pads them for the flat design's reference too. Sign-off's modes
+# keep the budget of 0.
 if {$mode eq "flow"} {
-    set core_in_min -20
+    set core_in_min -12
 } else {
     set core_in_min 0
 }

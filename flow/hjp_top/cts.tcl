@@ -65,7 +65,8 @@ proc partition_gap {name corner} {
 # balance each partition to the top's registers
 # The tree builder aims at the latest registers of a view, so a partition's
 # mean comes early. Buffers at the clock pin delay it until the gap at the
-# slow corner is within the tolerance, each sized to the smallest gap.
+# slow corner is within the tolerance of the aim, each sized to come nearest
+# the aim.
 set part_libs [dict create slow $::env(PART_LIB) fast $::env(PART_LIB_FAST)]
 set top_mean [dict create]
 foreach corner {slow fast} {
@@ -84,7 +85,7 @@ foreach name $partitions {
     set added {}
     while {[llength $added] < $cts(partition_buffers_max)} {
         set gap [lindex [partition_gap $name slow] 0]
-        if {$gap >= -$cts(partition_tolerance)} break
+        if {$gap >= $cts(partition_aim) - $cts(partition_tolerance)} break
         set iterm [[$block findInst $name] findITerm $cts(partition_clock_pin)]
         lassign [$iterm getAvgXY] - x y
         set buffer [insert_buffer -buffer_cell [lindex $cts(partition_delay_cells) 0] -load_pins [get_pins $pin_name] \
@@ -97,7 +98,7 @@ foreach name $partitions {
             $odb_buffer swapMaster [[ord::get_db] findMaster $cell]
             estimate_parasitics -placement
             set trial [lindex [partition_gap $name slow] 0]
-            if {$best_cell eq "" || abs($trial) < abs($best_gap)} {
+            if {$best_cell eq "" || abs($trial - $cts(partition_aim)) < abs($best_gap - $cts(partition_aim))} {
                 set best_cell $cell
                 set best_gap $trial
             }

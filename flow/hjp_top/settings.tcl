@@ -172,11 +172,20 @@ set cts(wire_layer) M5
 set cts(partition_clock_pin) core_clk
 
 # partition clock pins
-# The partitions' registers are held within the tolerance of the top's
-# registers at the slow corner, with at most this many buffers at each pin.
-set cts(partition_tolerance) 8
+# The partitions' registers are clocked the aim (ps) after the top's registers
+# at the slow corner, within the tolerance, with at most this many buffers at
+# each pin. The tree stage times the wires from the placement, and sign-off's
+# extraction of the routed tree reads the top's registers later against the
+# partitions': in r23b, whose tree was balanced here to +1.0, +1.0, -2.8 and
+# +0.9 ps, sign-off's extraction put the partitions' registers 5.1 to 12.8 ps
+# before the top's at FF and 6.5 to 12.3 ps at SS (runs/r24). The aim makes up
+# most of that, so that the mean arrival at all registers, which flat timing
+# counts the port budgets from, stays near the top's own.
+set cts(partition_aim) 6
+set cts(partition_tolerance) 4
 set cts(partition_buffers_max) 3
-set cts(partition_delay_cells) {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R}
+set cts(partition_delay_cells) {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_SL
+    BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 
 # repair after the tree
 # The row and table-load inputs take most of the hold padding, because their
