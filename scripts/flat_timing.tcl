@@ -243,6 +243,41 @@ foreach mode $modes {
     progress "mode $mode constrained"
 }
 
+# mean clock arrival of each level's core_clk registers
+# The ports' budgets count from the register nearest the mean arrival at all
+# registers, and the top alone takes only its own. The mean of each level,
+# midway between early and late arrival, shows how far apart the two lie.
+if {$scope eq "flat"} {
+    set means [open $out/clock_means.tsv w]
+    puts $means "mode\tlevel\tregisters\tmean_ps"
+    foreach mode $modes {
+        set ::env(SIGNOFF_MODE) $mode
+        set pins [lindex [::clock_arrival::measure core_clk] 1]
+        if {![dict size $pins]} {
+            error "flat: no core_clk register has a clock arrival in $mode"
+        }
+        set sums {}
+        dict for {pin corners} $pins {
+            set level top
+            regexp {^(u_part\d+)/} [get_full_name $pin] -> level
+            dict for {scene time} $corners {
+                if {$scene ne $mode} continue
+                dict lappend sums $level [expr {$time * 1e12}]
+                dict lappend sums all [expr {$time * 1e12}]
+            }
+        }
+        set text {}
+        foreach level [lsort [dict keys $sums]] {
+            set times [dict get $sums $level]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts $means [format "%s\t%s\t%d\t%.1f" $mode $level [llength $times] $mean]
+            lappend text [format "%s %.1f" $level $mean]
+        }
+        progress "$mode mean clock arrival (ps): [join $text {, }]"
+    }
+    close $means
+}
+
 # sort the endpoints by level
 set part_cells {}
 if {$scope eq "flat"} {
