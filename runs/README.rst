@@ -27,6 +27,7 @@ r20  hjp_partition  sign-off     +20.1      0         +5.6    0         0     po
 r21  hjp_top        sign-off     +3.6       0         +13.4   0         0     whole, PASS
 r22  hjp_partition  sign-off     +9.0       0         +6.1    0         0     pool channel, PASS
 r23  hjp_top        sign-off     +9.9       0         +2.4    0         0     whole, PASS
+r24  hjp_top        sign-off     +11.8      0         +2.7    0         0     flat budgets
 ==== ============== ============ ========== ========= ======= ========= ===== ===============
 
 Timing is at SS with ideal clocks and placement wire estimates, 21 ps of
@@ -59,4 +60,7 @@ whose routing stage checks the routed repair on OpenROAD's extraction
 whole run on layout r22c, built from the RTL with the mended row pool and
 compactor and a pool channel of 18 um (SIGNOFF PASS), and r23 the top's
 sign-off slack of its recorded whole run on layout r23b, built from the RTL
-with the mended load distributor and APB bridge (SIGNOFF PASS).
+with the mended load distributor and APB bridge (SIGNOFF PASS). Run r24
+gives the top's sign-off slack of its recorded whole run on layout r24b, whose
+partitions are clocked later against its registers and whose inputs are padded
+for the flat design's earlier reference (SIGNOFF PASS); flat timing meets there.
