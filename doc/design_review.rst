@@ -244,7 +244,9 @@ passes in the sign-off's bench check at both levels.
        and 20 ps (top) beyond its setup, since sign-off picks the budgets'
        reference register on its own extraction. The top's routing stage
        checks the routed repair on OpenROAD's extraction, as sign-off
-       extracts, and sizes up paths under 5 ps there.
+       extracts, and sizes up paths under 5 ps there. The top's own inputs
+       are padded for the flat design's reference register (the plan,
+       section Port budgets).
      - runs/r18: partition sign-off setup +45.8 ps, hold +3.5 ps (r18g);
        runs/r19: the top's slack and slew met on r19d (setup +0.7 ps, hold
        +10.2 ps); runs/r20 and r21: partition sign-off setup +20.1 ps, hold
@@ -253,11 +255,13 @@ passes in the sign-off's bench check at both levels.
        the flow's extraction, but misses hold in shift by 1.8 ps on
        sign-off's (``tl_data[40]`` into the load distributor's skid
        register), which the top meets alone; runs/r22 and r23: partition
-       +9.0 ps and +6.1 ps (r22c), top +9.9 ps and +2.4 ps (r23b); flat
-       timing misses hold on the top's ``rin_data`` and ``tl_data`` input
-       paths (-8.7 ps in shift on the flow's extraction, -15.3 ps in shift
-       and -9.8 ps in func on sign-off's, pending), which the top meets
-       alone.
+       +9.0 ps and +6.1 ps (r22c), top +9.9 ps and +2.4 ps (r23b), where
+       flat timing missed hold by 9.8 ps on the top's ``rin_data`` and
+       ``tl_data`` input paths; runs/r24: the top's tree clocks the
+       partitions 6 ps after its registers and its inputs are padded for
+       12 ps less of least delay in the flow, top +11.8 ps and +2.7 ps
+       (r24b), and flat timing meets setup (+8.0 ps) and hold (+2.7 ps)
+       on sign-off's extraction and +6.8 ps and +9.3 ps on the flow's.
      - open
    * - C4
      - Scan enable slew, 595 ps on four pins, unrepaired under case

@@ -35,11 +35,13 @@ Ports of ``hjp_top``               Connect to
 ``VDD``, ``VSS``                   The chip grid, from M9 up
 ================================== ============================================
 
-Both levels are signed off. The figures below come from the runs named
-beside them (recorded in ``runs/``) and from ``runs/signoff.csv``, which
-holds the last whole sign-off of each level: run r22 (layout r22c) for
-``hjp_partition`` and run r23 (layout r23b) for ``hjp_top``, both SIGNOFF
-PASS. The hand-off carries these layouts.
+The figures below come from the runs named beside them (recorded in
+``runs/``) and from ``runs/signoff.csv``, which holds the last whole
+sign-off of each level: run r22 (layout r22c) for ``hjp_partition`` and run
+r24 (layout r24b) for ``hjp_top``, both SIGNOFF PASS. Flat timing across
+both levels meets on these layouts. ``make signoff`` has not yet passed
+from a clean checkout, so the design is not yet signed off. The hand-off
+carries these layouts.
 
 Clocks
 ------
@@ -166,7 +168,7 @@ tester's pins to the west.
 The keep-out at x 315.144 to 360.144 and y 0 to 60, on the south edge across
 the end of the spine, is reserved for the chip's thermal and process
 monitor at the engine's hot spot. The subsystem puts no cells and no routing
-on M1 to M7 there (checked on the final layout of run r23), and its
+on M1 to M7 there (checked on the final layout of run r24), and its
 abstract has no obstruction there on those layers. Reach the monitor from
 the south edge. The subsystem's M8 and M9 grid passes over it.
 
@@ -183,7 +185,7 @@ its power pins on M6, joined by the top's M7 straps.
 Level                               Power        Source
 =================================== ============ ==============================
 ``hjp_partition``, one copy         200.6 mW     Sign-off power check, run r22
-``hjp_top``, four partitions        850.0 mW     Sign-off power check, run r23
+``hjp_top``, four partitions        848.9 mW     Sign-off power check, run r24
 included
 SRAMs of one partition              47 mW        16 x 2.0 + 6 x 2.5 mW
 =================================== ============ ==============================
@@ -191,7 +193,7 @@ SRAMs of one partition              47 mW        16 x 2.0 + 6 x 2.5 mW
 The static IR drop budget is 3% per rail at the typical corner, 1% inside a
 partition and 2% at the top, and the chip's own drop comes on top of it.
 The partition reads 0.48% on ``VDD`` and 0.93% on ``VSS`` (run r22), and
-the top 1.79% on ``VDD`` and 1.87% on ``VSS`` (run r23), 2.80% in all on
+the top 1.72% on ``VDD`` and 1.84% on ``VSS`` (run r24), 2.78% in all on
 ``VSS``.
 
 Scan and BIST
@@ -229,20 +231,18 @@ Figure                             Limit        Measured          Run
 ================================== ============ ================= ======
 Partition setup at SS              WNS >= 0     +9.0 ps           r22
 Partition hold at FF               WNS >= 0     +6.1 ps           r22
-Top setup at SS                    WNS >= 0     +9.9 ps           r23
-Top hold at FF                     WNS >= 0     +2.4 ps           r23
-Flat setup at SS, func             WNS >= 0     +11.9 ps (1)      r23
-Flat hold at FF, shift             WNS >= 0     -8.7 ps (1)       r23
-Flat hold at FF, func              WNS >= 0     +0.4 ps (1)       r23
+Top setup at SS                    WNS >= 0     +11.8 ps          r24
+Top hold at FF                     WNS >= 0     +2.7 ps           r24
+Flat setup at SS                   WNS >= 0     +8.0 ps (1)       r24
+Flat hold at FF                    WNS >= 0     +2.7 ps (1)       r24
 ================================== ============ ================= ======
 
-(1) On the flow's extraction of both levels. On sign-off's extraction flat
-hold reads -15.3 ps in shift and -9.8 ps in func, and flat setup +9.5 ps.
-The hold misses lie on the top's own input paths, ``rin_data`` into the row
-input register and ``tl_data`` into the load distributor, which the top
-meets alone: the flat run counts their least input delay from the register
-nearest the flat design's mean arrival (run r23). Treat the least input
-delays of ``rin_data`` and ``tl_data`` as unconfirmed until these close.
+(1) On sign-off's extraction of both levels, in func, shift and bist. On
+the flow's extraction flat setup reads +6.8 ps and flat hold +9.3 ps. The
+subsystem's ports take their budgets from the mean clock arrival at all
+its registers, as flat timing counts them; the top's own input paths meet
+hold flat by 3.0 ps (``tl_data`` into the load distributor's skid
+register).
 
 Estimates
 ~~~~~~~~~

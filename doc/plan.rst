@@ -950,6 +950,36 @@ partitions' mean and drive the pins with sized buffers, so that the
 latest arrival stays within 250 ps. Until that is done, flat timing is the
 check of these paths.
 
+The subsystem's own ports count their budgets from the mean clock arrival
+at the registers. At the top alone that mean takes only the top's 15,758
+registers, because each partition is a timing view there; flat timing, as
+an integrator sees the subsystem, takes all 120,986, nine in ten of them
+the partitions'. The two references agree only as far as the partitions'
+registers are clocked with the top's. If a partition's registers come g ps
+after the top's on average, the flat mean comes 0.87 g ps after the top's.
+The reference register of flat timing, a partition's, also spreads wider
+between early and late arrival than the top's: its early arrival came a
+further 2.6 to 4.3 ps before, and its late arrival 4.5 ps after. Flat hold
+on an input is then the top's own hold plus 0.87 g less 3 to 4 ps at FF,
+and flat setup on an input the top's own less 0.87 g and 4.5 ps at SS (run
+r24). Two measures hold both within reach:
+
+- The top's tree stage clocks the partitions' registers 6 ps after the
+  top's at SS on the placement's wires. Sign-off's extraction of the
+  routed tree reads the top's registers 4 to 11 ps later against the
+  partitions' than the tree stage does (runs r23 and r24). On r24b g came
+  to -2.7 to +1.2 ps at SS and -8.8 to +0.3 ps at FF, where r23b, balanced
+  to zero, had -12.3 to -6.5 ps and -12.8 to -5.1 ps.
+- The flow's mode of the top's SDC gives the core clock's inputs a least
+  delay of -12 ps instead of 0, so that hold repair pads them for a
+  reference up to 12 ps earlier. Sign-off's modes keep 0. More would close
+  the table-load inputs' window between hold and setup: with -20 ps the
+  global routes missed setup by 53.4 ps on ``tl_data`` into the load
+  distributor's port register (run r24).
+
+A partition's own inputs are no ports in the flat design: each is a path
+from a top register, timed across the partition's edge.
+
 Outline
 ~~~~~~~
 
