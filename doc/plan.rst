@@ -977,8 +977,10 @@ r24). Two measures hold both within reach:
   global routes missed setup by 53.4 ps on ``tl_data`` into the load
   distributor's port register (run r24).
 
-A partition's own inputs are no ports in the flat design: each is a path
-from a top register, timed across the partition's edge.
+The APB clock reaches only the top's registers, so its ports have the same
+reference in both. A partition's own inputs are no ports in the flat
+design: each is a path from a top register, timed across the partition's
+edge.
 
 Outline
 ~~~~~~~
