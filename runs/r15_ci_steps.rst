@@ -61,3 +61,8 @@ race bench as a new step) ran all 39 steps and passed them in about 31
 minutes with an empty HOME, beside the last hour of the top's whole
 sign-off. Its longest steps were the top's mutants (1,018 s, beside the
 layouts) and the partition's layout (785 s).
+
+A fresh clone of commit ce66240 (the flow of r22c and r24b) ran all 39
+steps and passed them in about 30 minutes with an empty HOME, beside a
+``make signoff`` from another clean checkout. Its longest steps were the
+top's mutants (955 s) and the partition's layout (656 s).
