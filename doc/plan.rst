@@ -966,7 +966,7 @@ r24). Two measures hold both within reach:
 
 - The top's tree stage clocks the partitions' registers 6 ps after the
   top's at SS on the placement's wires. Sign-off's extraction of the
-  routed tree reads the top's registers 4 to 11 ps later against the
+  routed tree reads the top's registers 4 to 12 ps later against the
   partitions' than the tree stage does (runs r23 and r24). On r24b g came
   to -2.7 to +1.2 ps at SS and -8.8 to +0.3 ps at FF, where r23b, balanced
   to zero, had -12.3 to -6.5 ps and -12.8 to -5.1 ps.

@@ -28,7 +28,7 @@ SS            653.0 ps  646.5 ps  646.2 ps  640.7 ps  642.4 ps  645.1 ps
 
 The tree stage had balanced the partitions to the top's registers within
 3 ps on the placement's wires (+1.0, +1.0, -2.8 and +0.9 ps at SS), so the
-routed tree on sign-off's extraction reads the top's registers 7.5 to 10.7
+routed tree on sign-off's extraction reads the top's registers 7.5 to 11.5
 ps later against the partitions'. The flat reference register (a register
 of u_part0) arrived early at 418.7 ps at FF, where the top's
 (``u_station_23.down_mask[2]``) arrived early at 430.9 ps: 7.9 ps of the
