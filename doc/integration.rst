@@ -40,8 +40,8 @@ The figures below come from the runs named beside them (recorded in
 sign-off of each level: run r22 (layout r22c) for ``hjp_partition`` and run
 r24 (layout r24b) for ``hjp_top``, both SIGNOFF PASS. Flat timing across
 both levels meets on these layouts. The design is not signed off: the
-top's own target check of the M8 grid fails (its lowest strap), and ``make
-signoff`` has not yet passed from a clean checkout. The hand-off
+top's own target check of the M8 grid fails (its lowest strap), which
+``make signoff`` from a clean checkout also reports. The hand-off
 carries these layouts.
 
 Clocks

@@ -164,3 +164,17 @@ partitions'.
 its flat netlist proven module by module). Not run: the partition's whole
 sign-off, whose layout and inputs are those of r22 (its stages were kept by
 content).
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FULL_JOBS=6`` ran from a clean clone of commit
+ac676b9 (the flow and constraints of r24b). It rebuilt both layouts with
+the same final DEF and netlist as above (equal SHA-256), and the whole
+sign-off of each level gave SIGNOFF PASS (28 checks for the partition, 29
+for the top, ``record`` among them). Of the own checks, the route gates,
+the partition's target checks, the scan map, the scan-shift, X-propagation
+and BIST netlist runs of both levels passed, and the top's target checks
+failed on the M8 grid's lowest strap alone (pending). Its flat timing
+had not finished when this record was written and has no verdict; the same
+sessions on the same layouts pass above.
